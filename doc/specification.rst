@@ -1,0 +1,457 @@
+.. ============================================================================
+.. specification.rst    Batumira-JD joint detector specification
+.. ============================================================================
+
+=====================================
+Batumira-JD Joint Detector
+=====================================
+
+1 Design
+========
+
+Batumira-JD is the iterative soft-cancelling joint detector of one
+TD-SCDMA carrier. It serves 16 SF16 codes received on 8 antennas and is
+delivered as one hard macro on IHP SG13G2, closed at 122.88 MHz (96 times
+the chip rate). The chip carries three of these macros, one per carrier.
+
+A timeslot carries 704 symbols, which are 2 data fields of 22 symbol
+periods with 16 codes in each period. It lasts 864 chips, which is 82,944
+core cycles. For each slot the front end delivers channel taps and
+matched-filter (MF) symbols. The band-matrix builder spreads the taps
+into code-spread channels and correlates them into three 16x16 blocks:
+R0 for the same symbol period, R+1 for the next one and R-1 for the
+previous one. A pass then runs over all 704 symbols. The soft-mean mapper
+turns each neighbour's a-priori LLR pair into a QPSK mean and variance,
+the cancellation lanes remove the neighbours' interference from their MF
+values, and the filter unit emits extrinsic LLRs to the turbo decoder.
+The decoder returns a-priori LLRs after every pass and the next pass
+starts. The builder works on the next slot while the current one
+iterates.
+
+The design is one flat level named ``batumira_jd``. Flat timing across a
+hierarchy therefore does not apply to it.
+
+2 Number Formats and Arithmetic
+===============================
+
+2.1 Formats
+-----------
+
+All values are two's complement integers unless marked unsigned. The
+formats at the block's boundary and between units are listed below.
+
+================  =====  ========  ===========================================
+Quantity          Bits   Signed    Use
+================  =====  ========  ===========================================
+tap (I, Q)        12     yes       channel tap of one antenna and code
+spread chip       12     yes       code-spread channel b, I and Q
+correlation       12     yes       R-1, R0, R+1 entries, I and Q
+MF symbol         14     yes       matched-filter output y, I and Q
+residual          14     yes       accumulator ``acc_re``, ``acc_im``
+LLR               6      yes       a-priori and extrinsic LLRs
+soft mean         6      yes       mapper output, I and Q
+variance          6      no        mapper output, 63 stands for 1.0
+power term        14     no        \|R\|\ :sup:`2` times variance
+power             16     no        accumulator ``acc_pwr``
+noise variance    12     no        register NOISE
+reciprocal        12     no        filter quotient
+gain              12     no        filter gain
+================  =====  ========  ===========================================
+
+2.2 Operators
+-------------
+
+Every operation rounds half up and then saturates, exactly as follows.
+
+* ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for ``s > 0``, which is an
+  arithmetic right shift after adding half an LSB.
+* ``sat(x, n)`` clamps ``x`` to ``[-2^(n-1), 2^(n-1) - 1]``.
+* ``satu(x, n)`` clamps ``x`` to ``[0, 2^n - 1]``.
+* ``conj(R)`` is ``(R.re, sat(-R.im, 12))``.
+
+2.3 Spreading
+-------------
+
+Each of the 16 code slots ``k`` has an OVSF index ``c_k`` (0 to 15) and
+the cell has one 16-chip scrambling code ``v``. Chip ``q`` (0 to 15) of
+code ``k`` is -1 when ``parity(c_k AND q) XOR v[q]`` is 1 and +1 otherwise.
+The spread channel of code ``k`` on antenna ``a`` has 23 chips:
+
+``b[a][k][m] = sat(rnd(sum over p of chip_k[m-p] * h[a][k][p], 2), 12)``
+
+for ``m`` = 0 to 22, with the sum over taps ``p`` = 0 to 7 where
+``0 <= m-p <= 15``. I and Q are spread alike and the sum is exact.
+
+2.4 Correlation Blocks
+----------------------
+
+The product of two spread chips is
+
+``prod(x, y).re = sat(rnd(x.re*y.re + x.im*y.im, 10), 16)``
+
+``prod(x, y).im = sat(rnd(x.re*y.im - x.im*y.re, 10), 16)``
+
+which is ``conj(x) * y``. The builder visits pairs ``(i, j)`` in the order
+``i`` = 0 to 15, then ``j`` = 0 to 15. Each sum starts at zero and adds one
+product at a time with ``acc = sat(acc + prod, 18)``, antenna by antenna
+(``a`` = 0 to 7) and, within an antenna, by rising ``m``. A finished sum
+gives ``fin(acc) = sat(rnd(acc, 4), 12)`` for I and Q.
+
+* For ``j >= i``: the R0 sum runs over ``m`` = 0 to 22 of
+  ``prod(b[a][i][m], b[a][j][m])``. Then ``R0[i][j] = fin(acc)`` and
+  ``R0[j][i] = conj(R0[i][j])``.
+* For every pair: the R+1 sum runs over ``m`` = 0 to 6 of
+  ``prod(b[a][i][m+16], b[a][j][m])``. Then ``R+1[i][j] = fin(acc)`` and
+  ``R-1[j][i] = conj(R+1[i][j])``.
+
+The imaginary part of ``R0[k][k]`` is zero by construction.
+
+2.5 Soft-Mean Mapper
+--------------------
+
+An LLR ``L`` (-32 to 31, positive for a positive symbol component) maps to a
+mean ``TM[L]`` and a square term ``TQ[L]`` by table. ``TM[-L] = -TM[L]``,
+``TM[-32] = -31`` and ``TQ[-L] = TQ[L]`` (``TQ[-32] = 30``). For ``L`` = 0
+to 31 the table is:
+
+=====  ==============================================================
+Table  Values for L = 0, 1, 2, ... 31
+=====  ==============================================================
+TM     0 4 8 11 14 17 20 22 24 25 26 27 28 29 29 30 30 30 30 30, then 31
+TQ     0 1 2 4 6 9 13 15 18 20 21 23 25 26 26 28 28 28 28 28, then 30
+=====  ==============================================================
+
+``TM[L]`` is ``round(31 tanh(L/8))`` and ``TQ[L]`` is ``rnd(TM[L]^2, 5)``.
+For an LLR pair ``(L_I, L_Q)`` the mean is ``(TM[L_I], TM[L_Q])`` and the
+variance is ``min(63, 64 - TQ[L_I] - TQ[L_Q])``. On the first pass of a
+slot every neighbour has mean 0 and variance 63. A neighbour outside the
+slot or in the other data field has mean 0 and variance 0.
+
+2.6 Cancellation
+----------------
+
+Symbol ``(n, k)`` is code ``k`` in symbol period ``n`` (0 to 43; periods 0
+to 21 form data field 0 and 22 to 43 data field 1). Its 48 neighbour terms
+``t`` = 0 to 47 take block ``B = t / 16`` (0 for R-1, 1 for R0, 2 for R+1),
+code ``j = t mod 16`` and period ``n' = n + B - 1``. With ``R = R_B[k][j]``
+and the neighbour's mean ``u`` and variance ``v``:
+
+``P.re = sat(rnd(R.re*u.re - R.im*u.im, 3), 14)``
+
+``P.im = sat(rnd(R.re*u.im + R.im*u.re, 3), 14)``
+
+``e = satu(rnd(R.re^2 + R.im^2, 8), 14)``
+
+``w = satu(rnd(e * v, 6), 14)``
+
+For the term ``t = 16 + k`` (the symbol itself), ``P`` and ``w`` are zero
+and ``rkk = R0[k][k].re`` is kept. The residual and the power then
+accumulate in order of ``t``:
+
+``acc(0) = sat(y[n][k] - P(0), 14)`` and ``acc(t) = sat(acc(t-1) - P(t), 14)``
+
+``pwr(0) = satu(w(0), 16)`` and ``pwr(t) = satu(pwr(t-1) + w(t), 16)``
+
+for I and Q of ``acc`` alike.
+
+2.7 Filter
+----------
+
+With ``N0`` from register NOISE and ``r = max(rkk, 0)``:
+
+``D = satu(pwr + rnd(N0 * r, 4), 16)``
+
+``q = min(4095, floor(2^20 / max(D, 1)))``
+
+``g = satu(rnd(r * q, 8), 12)``
+
+``LLR_I = sat(rnd(acc.re * g, 16), 6)`` and ``LLR_Q = sat(rnd(acc.im * g, 16), 6)``
+
+These are the extrinsic LLRs of symbol ``(n, k)``.
+
+2.8 Iteration
+-------------
+
+A slot runs ``P`` passes (register ITER, 1 to 8). Pass 1 uses mean 0 and
+variance 63 for every neighbour inside the slot. Pass ``p`` > 1 uses the
+a-priori set that the decoder returned after pass ``p - 1``. The decoder
+returns one set after every pass, the last one included, and the set
+after pass ``P`` is accepted and discarded.
+
+3 Architecture
+==============
+
+3.1 Units
+---------
+
+The units of the level, their instances and their cell estimates are
+given below. The estimates are corrected from the first synthesis in
+section 8.
+
+=======================  =====================  ==============================================  ======
+Module                   Instance               Function                                        Cells
+=======================  =====================  ==============================================  ======
+``batumira_jd``          top                    wiring, SRAM port selection, clock gates        300
+``jd_fe_if``             ``u_fe``               tap and symbol streams into their SRAMs         1,000
+``jd_band_builder``      ``u_builder``          spread channels, two complex MACs               7,500
+``jd_pass_seq``          ``u_seq``              slots, passes, groups, neighbours, addressing   2,500
+``jd_soft_mapper``       ``u_mapper``           LLR pair to mean and variance                   400
+``jd_cancel_lane``       ``g_lane[i].u_lane``   product, residual and power accumulators        3,000
+``jd_filter``            ``u_filter``           reciprocal and extrinsic LLRs, a word at once   3,000
+``jd_dec_if``            ``u_dec``              a-priori stream, extrinsic FIFO                 1,200
+``jd_axi_regs``          ``u_regs``             AXI4-Lite register file (aclk)                  1,400
+``jd_sram_512x64``       ``u_sram_*``           macro wrapper, output register                  64
+``jd_sram_512x32``       ``u_sram_llr``         macro wrapper, output register                  32
+``jd_clock_gate``        per enable group       sg13g2_slgcp_1, test enable from scan_en        1
+``jd_reset_sync``        ``u_rst_core``,        two-flop reset synchronizer                     3
+                         ``u_rst_axi``
+=======================  =====================  ==============================================  ======
+
+3.2 Lanes and Groups
+--------------------
+
+The sizing parameter is ``LANES``, built at 4. A group is ``LANES`` codes of
+one symbol period, so a pass has 44 x 16 / ``LANES`` groups (176 with four
+lanes) in the order period 0 group 0, period 0 group 1 and so on. Lane
+``l`` of group ``g`` serves code ``k = g * LANES + l``. A group takes 48
+cycles, one neighbour term per cycle, and groups follow back to back, so a
+pass takes 176 x 48 = 8,448 cycles.
+
+Each cycle one 128-bit correlation word is read from the active bank. It
+holds one 32-bit field a lane (12-bit I in bits 11:0, 12-bit Q in bits
+23:12, bits 31:24 zero). Lane fields 0 and 1 sit in the ``a`` macro of the
+bank and fields 2 and 3 in the ``b`` macro. The word of group ``g`` and term
+``t`` is at address ``g * 48 + t``, so a bank uses 192 of its 512 words.
+The mean and variance of the term's neighbour are broadcast to every lane
+through a register next to each lane.
+
+The lane pipeline is the SRAM output register, the lane's field and
+broadcast registers, two stages for the complex product (four 12x6
+multiplies, then the sums with rounding and saturation), and three stages
+for the power term (two squares, their sum, the product with the variance).
+The product path is delayed to meet the power path at the accumulators.
+Each accumulator closes its adder, overflow detect, saturation and load
+multiplexer in one cycle, since the model saturates after every term. Stalls
+act only at group boundaries, so the accumulator loops carry no stall
+multiplexer.
+
+On the term whose neighbour is the lane's own code in R0, the sequencer
+marks the lane, the product and power registers are cleared ahead of the
+accumulators, and the field's I part is kept as ``rkk`` and passed to the
+filter with the accumulators.
+
+3.3 Filter and Output
+---------------------
+
+An extrinsic word carries the LLR pairs of codes ``2i`` and ``2i + 1`` of one
+period, so a group of four lanes gives two words. The filter finishes the
+two symbols of a word together, with one 12-step restoring divider for each
+symbol, and takes a group's words one after the other. Words enter an
+output FIFO of 6 words (three groups). A group is issued only when it holds
+credits for all of its words. The credits are taken at issue and returned
+as words leave the FIFO, so the FIFO never overflows and, with
+dec_ext_ready high, never slows the 48-cycle rate.
+
+3.4 Slot Flow
+-------------
+
+The tap SRAM holds one slot and is filled by the front end while the
+builder is idle. The MF and correlation banks alternate by slot: bank 0
+holds the MF symbols, correlation blocks and configuration of one slot and
+bank 1 those of the next. A slot is complete when both its streams have
+ended. A complete slot whose streams both ended correctly is built into the
+bank that its symbols were written to, and a slot with a stream error is
+dropped without building. The builder starts a slot only when that bank's
+earlier slot has finished all its passes.
+
+The passes of a slot start once it is built and the earlier slot has
+finished. Pass 1 starts as soon as possible. Pass ``p`` > 1 issues its first
+group on the cycle of the last a-priori transfer, because the first 16
+terms of period 0 lie outside the slot and read no LLR. A slot finishes when
+its final a-priori set has been accepted and discarded.
+
+3.5 Latency
+-----------
+
+The latency from the transfer of the last a-priori word of a set to the
+first extrinsic transfer of the next pass is at most 80 cycles with
+dec_ext_ready high. The budget table below follows the RTL's stages. The
+bench measures the figure ``apr_to_ext_cycles`` on every pass.
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+issue of group 0 and its 48 terms                    48
+SRAM read and output register                        2
+field and broadcast registers                        1
+product (2 stages) aligned to the power term         3
+accumulate                                           1
+filter: denominator, 12 quotient steps, gain, LLR    15
+FIFO write and output register                       2
+total                                                72
+===================================================  ======
+
+The builder writes a slot's three blocks within 41,472 cycles (half a slot)
+of the slot's last tap when its bank is free.
+
+3.6 Configuration
+-----------------
+
+Configuration is staged in the aclk domain. Software writes the staging
+registers and sets CTRL.COMMIT. When the builder starts a slot it loads the
+shadow set of that slot's bank: with COMMIT set it copies the staging set,
+which also becomes the most recent set, and clears COMMIT; with COMMIT clear
+it copies the most recent set. A slot is therefore built and iterated under
+one configuration, and a committed set applies to every later slot until
+the next commit.
+
+4 Memories
+==========
+
+All macros are RM_IHPSG13_1P single-port SRAMs: 784.48 x 191.34 um for
+512x64 and 416.64 x 191.34 um for 512x32. Each sits behind a wrapper whose
+read data goes straight into a register. The slow-corner Liberty gives
+6.42 to 6.73 ns from A_CLK to A_DOUT against the 8.138 ns period, so this
+path binds. A_DLY is tied to 1 and the BIST pins are tied off.
+
+The instances and their contents are:
+
+================  =======  ==========================================  ===========  ==========
+Instance          Macro    Contents                                    Written by   Read by
+================  =======  ==========================================  ===========  ==========
+``u_sram_tap``    512x64   taps of one slot, one transfer a word       front end    builder
+``u_sram_mf0``    512x64   MF symbols of bank 0, two a word            front end    sequencer
+``u_sram_mf1``    512x64   MF symbols of bank 1                        front end    sequencer
+``u_sram_c0a``    512x64   correlation bank 0, lane fields 0 and 1     builder      lanes
+``u_sram_c0b``    512x64   correlation bank 0, lane fields 2 and 3     builder      lanes
+``u_sram_c1a``    512x64   correlation bank 1, lane fields 0 and 1     builder      lanes
+``u_sram_c1b``    512x64   correlation bank 1, lane fields 2 and 3     builder      lanes
+``u_sram_llr``    512x32   a-priori LLRs of one slot, one word each    decoder      mapper
+================  =======  ==========================================  ===========  ==========
+
+The tap word at address ``(a * 16 + k) * 4 + r`` holds taps ``2r`` and
+``2r + 1`` of antenna ``a`` and code ``k`` as the transfer carries them. The MF
+word at address ``n * 8 + k / 2`` holds symbol ``(n, k)`` for even ``k`` in bits
+27:0 and odd ``k`` in bits 59:32. The LLR word at address ``n * 8 + i`` holds
+the a-priori word of period ``n`` and codes ``2i`` and ``2i + 1``.
+
+5 Clocks and Resets
+===================
+
+The block has two clocks from one source. Both are created on their ports
+with aligned waveforms, and every path between them is timed as a
+synchronous path with no exception.
+
+=========  ======  ==========  =============  ===========================================
+Clock      Port    Period      Frequency      Use
+=========  ======  ==========  =============  ===========================================
+``clk``    clk     8.138 ns    122.88 MHz     core and every data port but AXI4-Lite
+``aclk``   aclk    16.276 ns   61.44 MHz      AXI4-Lite register file and irq
+=========  ======  ==========  =============  ===========================================
+
+aclk rises with every second rising edge of clk. The aclk tree is balanced
+to the mean insertion delay of the clk tree within 100 ps, because every
+crossing is timed in one clk period. A signal from clk to aclk is a level
+or a toggle that stays for at least two clk cycles. A signal from aclk to
+clk is a level. The staging set and COMMIT are levels that are stable
+whenever the core samples them, because a staging write is refused while
+COMMIT is set.
+
+Each reset is synchronized into its own domain for assertion and release
+(interface section 5), and every register is reset synchronously from the
+result. The clock gates are held open during reset so that the gated
+registers see the reset. The macros' clock pins are taken from the clk
+tree about 0.5 ns ahead of the registers, because the A_DIN hold time is up
+to 1.05 ns at the slow corner and the read path gains the same amount. The
+figure is set at clock tree synthesis from the measured hold and setup
+slack at both corners.
+
+6 Modes, Test and Constraints
+=============================
+
+The modes are ``func`` (functional) and ``shift`` (scan shift with both
+clocks at 25 MHz in phase). Scan is full scan with clock gating
+throughout: every flip-flop is a scan flip-flop and every clock gate is an
+sg13g2_slgcp_1 whose test enable is scan_en. Eight chains run from
+scan_in[7:0] to scan_out[7:0], each within one clock domain and no longer
+than 1,000 flip-flops, stitched by placement. With test_mode high the reset
+synchronizers are bypassed so that the resets are controlled from their
+ports.
+
+The constraints are constraints/func.sdc and constraints/shift.sdc. The
+interface budgets count from the mean clock arrival at the registers, with
+a minimum delay of 0. Every input is driven by sg13g2_buf_4 and every
+output drives 20 fF.
+
+==============  ================  ======  ==========================
+Interface       Ports             Clock   Input and output delay
+==============  ================  ======  ==========================
+Front end       fe_*              clk     3.7 ns
+Decoder         dec_*             clk     2.9 ns
+AXI4-Lite       s_axi_*, irq      aclk    8.1 ns of 16.276 ns
+==============  ================  ======  ==========================
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes,
+with 5% derates early and late on cells and nets. Setup is signed off at
+slow_1p08V_125C and hold at slow_1p08V_125C and fast_1p32V_m40C.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is an L. Its bounding box is 1.4:1, and the notch for the
+turbo decoder is 40% of the width by 45% of the height at the upper right,
+so the L covers 82% of its bounding box. Utilization is standard-cell plus
+macro area over the core area of the L. It is 53% at the floorplan with
+the synthesized, scan-replaced netlist, before tree and repair. Nothing of
+the block (cell, wire, pin or fill) lies in the notch.
+
+The outline follows from the cell area ``A_cell`` and the macro area
+``A_macro`` (1.130 mm\ :sup:`2`):
+
+``A_L = (A_cell + A_macro) / 0.53``, ``H = sqrt(A_L / (0.82 x 1.4))``,
+``W = 1.4 H``
+
+7.2 Macros and Pins
+-------------------
+
+The macros face their pins (all on one long edge) toward the logic that
+they serve, stand in rows of R0 or MX only and keep halos of at least
+40 um. The left column runs the full height of the L. The tap SRAM and the
+LLR SRAM sit in the top row, the LLR SRAM against the a-priori pins on the
+notch's vertical inner edge. The two MF SRAMs stack below the tap SRAM
+with channels of about 200 um for the front-end and MF read logic. The
+correlation banks form two rows (macros ``a`` at the bottom, ``b`` above)
+with the lane field of about 250 um between them, so both halves of either
+bank face the lanes. The c0 and c1 columns keep a gap of at least 120 um
+for the vertical routes between the upper leg and the lane field. The
+builder, the sequencer, the filter and the output FIFO sit under the notch,
+east of the c1 bank, next to the extrinsic pins on the notch's horizontal
+inner edge.
+
+The ports are placed by interface:
+
+================================  ==============================================
+Ports                             Edge
+================================  ==============================================
+fe_*                              left
+dec_apr_*                         notch, vertical inner edge
+dec_ext_*                         notch, horizontal inner edge
+s_axi_*, irq, scan, clocks,       bottom
+resets
+================================  ==============================================
+
+8 Power Grid
+============
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5
+horizontal straps across the core and over the macros (where they cross
+the SRAMs' Metal4 VDD!, VDDARRAY! and VSS! pins) and TopMetal1 vertical
+straps, which are the block's supply pins. TopMetal2 is left to the chip.
+The straps are 2.0 um Metal5 at a 37.8 um pitch and 6.0 um TopMetal1 at a
+75.6 um pitch. Static drop is at most 3% per rail, fed at the crossings of
+the block's TopMetal1 pins with the chip's TopMetal2 straps. The grid is
+designed for 2%, so that the chip's own grid keeps a share of the supply
+budget.

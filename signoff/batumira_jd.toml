@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# batumira_jd.toml    Sign-off configuration of the detector block
+# ------------------------------------------------------------------------------
+
+include = "signoff/batumira_jd.limits.toml"
+design  = "design.json"
+patience = 4
+
+# clk and aclk come from one source and aclk rises with every second clk edge
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/batumira_jd/synth/synth.v"
+odb   = "build/batumira_jd/final/final.odb"
+gds   = "build/batumira_jd/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clocks and crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "each reset is synchronized for assertion and release by two flip-flops of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite protection attributes are accepted and not used; every access is allowed"
