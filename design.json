@@ -29,13 +29,24 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=commit",
+      "+test=errors_stream",
+      "+test=errors_apr",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=axi",
+      "+test=p8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jd_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
