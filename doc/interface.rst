@@ -139,7 +139,10 @@ a-priori set error on the final set  the error bit is set, and the slot finishes
 ===================================  ==========================================================
 
 No SRAM address wraps, and a dropped slot never overwrites data of a slot
-that is being built or iterated.
+that is being built or iterated. On an early last the error bit is set by
+the transfer with last. On a late last it is set one cycle after the
+transfer that reached the fixed length. A final a-priori set, and the words
+after a missing last, are not written to the LLR SRAM.
 
 3 Registers
 ===========
@@ -168,7 +171,16 @@ Registers 0x10 to 0x20 are the staging set. irq is high while any STATUS
 bit in 2:0 and its IRQ_EN bit are both set. Write strobes select bytes of
 RW registers. A write to a read-only register has no effect and answers
 OKAY. An access to an address outside the map answers SLVERR and a read
-returns 0.
+returns 0. Address bits 1:0 are ignored.
+
+The slave takes one write and one read at a time. A write takes effect at
+the end of the aclk cycle after the later of its address and data
+handshakes, and a read samples its register in the cycle after its address
+handshake, so a write takes at least 3 aclk cycles. Writing 0 to COMMIT has
+no effect, and only the core's acknowledge clears it. A staging write is
+refused whenever COMMIT is set in the cycle that the write takes effect,
+whatever its strobes. SLOTS counts the slots whose passes have finished,
+including a slot cut short by an a-priori error, and not a dropped slot.
 
 4 Where Requests Meet
 =====================
@@ -203,11 +215,17 @@ no asynchronous edge reaches either domain. With test_mode high the
 synchronizers are bypassed.
 
 The minimum lengths are 4 clk cycles for rst_n and 4 aclk cycles (8 clk
-cycles) for aresetn, with both clocks running. They cover the two
-synchronizer stages, the cycle in which the registers clear and one cycle
-of margin.
+cycles) for aresetn, with both clocks running. For rst_n they cover the
+two synchronizer stages, the registered copy of the reset that each unit
+takes, and the cycle in which the registers clear. For aresetn they cover
+the two synchronizer stages, the cycle in which the registers clear and one
+cycle of margin.
 
-While a domain is in reset, no port of that domain accepts a transfer
+The core is in reset from the third clk edge after rst_n is sampled low
+until the third clk edge after it is sampled high. The register file is in
+reset from the second aclk edge after aresetn is sampled low until the
+second aclk edge after it is sampled high. While a domain is in reset, no
+port of that domain accepts a transfer
 (all ready and valid outputs of that domain are low) and the other domain
 keeps running. Each domain passes its in-reset state to the other as a
 level. An event that the other domain signals by a toggle is not counted

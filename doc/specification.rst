@@ -210,19 +210,22 @@ Module                   Instance               Function                        
 3.2 Lanes and Groups
 --------------------
 
-The sizing parameter is ``LANES``, built at 4. A group is ``LANES`` codes of
-one symbol period, so a pass has 44 x 16 / ``LANES`` groups (176 with four
-lanes) in the order period 0 group 0, period 0 group 1 and so on. Lane
-``l`` of group ``g`` serves code ``k = g * LANES + l``. A group takes 48
-cycles, one neighbour term per cycle, and groups follow back to back, so a
-pass takes 176 x 48 = 8,448 cycles.
+The sizing parameter is ``LANES``, built at 2 (section 9 gives the
+reason). A group is ``LANES`` codes of one symbol period, so a pass has
+44 x 16 / ``LANES`` groups (352 with two lanes) in the order period 0 group
+0, period 0 group 1 and so on. Lane ``l`` of group ``g`` serves code
+``k = g * LANES + l``. A group takes 48 cycles, one neighbour term per cycle,
+and groups follow back to back, so a pass takes 352 x 48 = 16,896 cycles.
 
-Each cycle one 128-bit correlation word is read from the active bank. It
-holds one 32-bit field a lane (12-bit I in bits 11:0, 12-bit Q in bits
-23:12, bits 31:24 zero). Lane fields 0 and 1 sit in the ``a`` macro of the
-bank and fields 2 and 3 in the ``b`` macro. The word of group ``g`` and term
-``t`` is at address ``g * 48 + t``, so a bank uses 192 of its 512 words.
-The mean and variance of the term's neighbour are broadcast to every lane
+The correlation bank holds one 128-bit word for each set of four codes and
+term. The word of codes ``4c`` to ``4c + 3`` and term ``t`` is at address
+``c * 48 + t``, so a bank uses 192 of its 512 words. It holds one 32-bit field
+for each code (12-bit I in bits 11:0, 12-bit Q in bits 23:12, bits 31:24
+zero). The fields of codes ``4c`` and ``4c + 1`` sit in the ``a`` macro of the
+bank and those of ``4c + 2`` and ``4c + 3`` in the ``b`` macro. With two lanes
+a group reads one macro of its bank each cycle, ``a`` for even groups and
+``b`` for odd ones, and each lane takes its own field. With four lanes both
+macros would be read as one word. The mean and variance of the term's neighbour are broadcast to every lane
 through a register next to each lane.
 
 The lane pipeline is the SRAM output register, the lane's field and
@@ -244,13 +247,19 @@ filter with the accumulators.
 ---------------------
 
 An extrinsic word carries the LLR pairs of codes ``2i`` and ``2i + 1`` of one
-period, so a group of four lanes gives two words. The filter finishes the
-two symbols of a word together, with one 12-step restoring divider for each
-symbol, and takes a group's words one after the other. Words enter an
-output FIFO of 6 words (three groups). A group is issued only when it holds
-credits for all of its words. The credits are taken at issue and returned
-as words leave the FIFO, so the FIFO never overflows and, with
-dec_ext_ready high, never slows the 48-cycle rate.
+period, so a group of two lanes gives one word (four lanes would give two).
+The filter captures the lane results when they are ready and takes the
+words of a group one after the other. For each symbol a restoring divider forms the 12 quotient bits two
+at a time (6 cycles), and the gain ``r * q`` is built from the quotient
+digits as they come out, so no gain multiplier is needed. One noise
+multiplier serves both symbols of a word, the divider of the odd symbol runs
+one cycle behind that of the even one, and one LLR multiplier takes the four
+components in turn. The two symbols of a word therefore finish together.
+Words enter an output FIFO that is three groups deep (3 words with two
+lanes), counting the output register. A group is issued only when it holds credits for all of its
+words. The credits are taken at issue and returned as words leave the FIFO,
+so the FIFO never overflows and, with dec_ext_ready high, never slows the
+48-cycle rate.
 
 3.4 Slot Flow
 -------------
@@ -286,9 +295,10 @@ SRAM read and output register                        2
 field and broadcast registers                        1
 product (2 stages) aligned to the power term         3
 accumulate                                           1
-filter: denominator, 12 quotient steps, gain, LLR    15
+filter: noise product, denominator, 6 quotient       14
+cycles, LLR products
 FIFO write and output register                       2
-total                                                72
+total                                                71
 ===================================================  ======
 
 The builder writes a slot's three blocks within 41,472 cycles (half a slot)

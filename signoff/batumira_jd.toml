@@ -14,8 +14,11 @@ synth = "build/batumira_jd/synth/synth.v"
 odb   = "build/batumira_jd/final/final.odb"
 gds   = "build/batumira_jd/final/final.gds"
 
+# The platform's copy of the 512x64 Liberty gives A_DOUT a max_capacitance
+# of 6.4e-14 pF, which no driver meets, so the kit's own views are named.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -62,3 +65,16 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 what   = "unread_input"
 names  = ["s_axi_awprot", "s_axi_arprot"]
 reason = "AXI4-Lite protection attributes are accepted and not used; every access is allowed"
+
+# Port budgets that the specification leaves to the implementation
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]

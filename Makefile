@@ -1,0 +1,121 @@
+# ==============================================================================
+# Makefile    Flow, checks and CI of the detector block
+# ==============================================================================
+
+DESIGN     := batumira_jd
+BUILD_ROOT ?= build/$(DESIGN)
+THREADS    ?= 8
+STAMPS     := $(BUILD_ROOT)/stamps
+
+export BUILD_ROOT THREADS
+export TMPDIR ?= /tmp
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+YOSYS    := yosys -c
+SIGNOFF  := signoff run signoff/$(DESIGN).toml
+
+RTL := $(shell grep -o '"rtl/[^"]*"' design.json | tr -d '"')
+
+SYNTH_V       := $(BUILD_ROOT)/synth/synth.v
+FLOORPLAN_ODB := $(BUILD_ROOT)/floorplan/floorplan.odb
+PDN_ODB       := $(BUILD_ROOT)/pdn/pdn.odb
+PLACE_ODB     := $(BUILD_ROOT)/place/place.odb
+
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-broken \
+        early signoff-ci ci image clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp lists the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A constraint that names nothing is only a warning to OpenSTA.
+unmatched = grep -E '^\[(ERROR|WARNING) STA-[0-9]+\].*(not found|no valid objects|matches nothing)' $(1)
+
+$(STAMPS)/synth.sha: design.json $(RTL) flow/setup.tcl flow/synth.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/floorplan.sha: $(SYNTH_V) flow/setup.tcl flow/floorplan.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/pdn.sha: $(FLOORPLAN_ODB) flow/setup.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/place.sha: $(PDN_ODB) flow/setup.tcl flow/scan.tcl flow/place.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_V)
+$(SYNTH_V): $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(YOSYS) flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+floorplan: $(FLOORPLAN_ODB)
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+
+pdn: $(PDN_ODB)
+$(PDN_ODB): $(STAMPS)/pdn.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+
+place: $(PLACE_ODB)
+$(PLACE_ODB): $(STAMPS)/place.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	@if $(call unmatched,$(@D)/place.log) || [ -s $(@D)/unconstrained.rpt ]; then \
+	    cat $(@D)/unconstrained.rpt; mv $@ $(@D)/place.rejected.odb; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(PLACE_ODB)
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a copy with one SRAM turned R90.
+check-floorplan-broken: $(PLACE_ODB)
+	@mkdir -p $(BUILD_ROOT)/check
+	$(OPENROAD) scripts/break_floorplan.tcl > $(BUILD_ROOT)/check/break.log 2>&1
+	@if PLACED_ODB=$(BUILD_ROOT)/check/broken.odb CHECK_REPORT=$(BUILD_ROOT)/check/broken.rpt \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_ROOT)/check/broken.log 2>&1; then \
+	    echo "check_floorplan passed a macro turned R90"; exit 1; fi
+	@grep -q 'is placed R90' $(BUILD_ROOT)/check/broken.rpt
+	@grep 'FAIL' $(BUILD_ROOT)/check/broken.rpt
+
+early: $(PLACE_ODB)
+	$(SIGNOFF) --early $(PLACE_ODB)
+
+signoff-ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).ci
+
+# Every step runs, and any failure fails CI.
+ci:
+	$(MAKE) -k --no-print-directory signoff-ci place early check-floorplan check-floorplan-broken
+
+# ------------------------------------------------------------------------------
+# Pictures and cleaning
+# ------------------------------------------------------------------------------
+
+image: $(PLACE_ODB)
+	$(OPENROAD) scripts/layout_image.tcl > $(BUILD_ROOT)/place/image.log 2>&1
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD_ROOT)/place/place.def \
+	    -rd lefs=$(BUILD_ROOT)/place/lefs.txt -rd image=$(BUILD_ROOT)/place/layout.png
+
+clean:
+	rm -rf $(BUILD_ROOT)

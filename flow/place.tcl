@@ -1,0 +1,104 @@
+# ==============================================================================
+# place.tcl    Placement, scan stitching and placed timing
+# ==============================================================================
+
+source flow/setup.tcl
+source flow/scan.tcl
+
+open_stage pdn
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+# The flow leaves the scan enable free, so that its tree is buffered and the
+# shift paths are repaired. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+set output $build_root/place
+file mkdir $output
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -skip_io -density 0.60
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+stitch_scan_chains $output/scan_chains.rpt
+
+# ------------------------------------------------------------------------------
+# Ports, ties and electrical repair
+# ------------------------------------------------------------------------------
+
+# buffer_ports passes over inputs held by case analysis, so test_mode gets
+# its buffer by hand.
+buffer_ports -buffer_cell sg13g2_buf_4
+set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$test_net getName]] -buffer_name test_mode_buffer
+
+repair_tie_fanout -separation 5 [join $tie_high /]
+repair_tie_fanout -separation 5 [join $tie_low /]
+
+estimate_parasitics -placement
+repair_design
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+
+# A second pass catches the slew left on long SRAM input nets once the first
+# pass has split their fanout.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Setup is repaired in functional mode; scan_en goes back under case analysis
+# so that shift paths do not compete for the repair.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_passes 10 -verbose
+detailed_placement
+check_placement -verbose
+
+connect_supplies
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_wns -digits 3 > $output/timing.rpt
+report_tns -digits 3 >> $output/timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 3 >> $output/timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $output/paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/electrical.rpt
+
+# check_setup also lists endpoints that only a set_max_delay bounds (the
+# reset synchronizers), so each listed pin is looked up again for a path with
+# a finite slack.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $output/check_setup.rpt
+set handle [open $output/check_setup.rpt]
+set listed [split [read $handle] \n]
+close $handle
+set handle [open $output/unconstrained.rpt w]
+foreach line $listed {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} { set pins [get_ports -quiet $name] }
+    set paths {}
+    if {[llength $pins]} { set paths [find_timing_paths -to $pins -path_delay max] }
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] eq "INF"} { puts $handle $name }
+}
+close $handle
+
+save_stage place
