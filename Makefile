@@ -22,7 +22,8 @@ PDN_ODB       := $(BUILD_ROOT)/pdn/pdn.odb
 PLACE_ODB     := $(BUILD_ROOT)/place/place.odb
 
 .PHONY: all synth floorplan pdn place check-floorplan check-floorplan-broken \
-        early signoff-ci ci image clean FORCE
+        early signoff-ci ci image clean FORCE check-loops check-loops-broken \
+        loop-slack reset-xcheck reset-xcheck-broken
 
 all: place
 
@@ -119,3 +120,48 @@ image: $(PLACE_ODB)
 
 clean:
 	rm -rf $(BUILD_ROOT)
+
+# ------------------------------------------------------------------------------
+# Accumulator loops and reset
+# ------------------------------------------------------------------------------
+
+LOOP_NETLIST ?= $(SYNTH_V)
+LOOP_SPEF    ?=
+LOOPS        := $(BUILD_ROOT)/loops
+XCHECK       := $(BUILD_ROOT)/reset_xcheck
+
+check-loops: $(LOOP_NETLIST)
+	python3 scripts/check_loops.py $(LOOP_NETLIST) --report $(LOOPS)/check_loops.rpt
+
+# The check must reject a copy with a flop in one acc_re loop and a copy
+# without the acc_pwr groups.
+check-loops-broken: $(LOOP_NETLIST)
+	@mkdir -p $(LOOPS)
+	python3 scripts/break_loop.py $(LOOP_NETLIST) $(LOOPS)/broken.v
+	@if python3 scripts/check_loops.py $(LOOPS)/broken.v > $(LOOPS)/broken.log; then \
+	    echo "check_loops passed a flop in an acc_re loop"; exit 1; fi
+	@grep -m 3 'passes through register loop_break_reg' $(LOOPS)/broken.log
+	sed 's/acc_pwr/acc_power/g' $(LOOP_NETLIST) > $(LOOPS)/renamed.v
+	@if python3 scripts/check_loops.py $(LOOPS)/renamed.v > $(LOOPS)/renamed.log; then \
+	    echo "check_loops passed a netlist without acc_pwr"; exit 1; fi
+	@grep 'acc_pwr: no flip-flops found' $(LOOPS)/renamed.log
+
+loop-slack: $(LOOP_NETLIST)
+	@mkdir -p $(LOOPS)
+	LOOP_NETLIST=$(LOOP_NETLIST) LOOP_SPEF=$(LOOP_SPEF) LOOP_REPORT=$(LOOPS)/loop_slack.rpt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/loop_slack.tcl
+
+reset-xcheck: $(SYNTH_V)
+	scripts/reset_xcheck.sh -o $(XCHECK)/rtl
+	scripts/reset_xcheck.sh -o $(XCHECK)/synth $(SYNTH_V)
+
+# The check must reject a register file whose bvalid has no reset.
+reset-xcheck-broken:
+	@mkdir -p $(XCHECK)/broken
+	sed '0,/^\s*bvalid\s*<=\s*1.b0;/{//d}' rtl/jd_axi_regs.sv > $(XCHECK)/broken/jd_axi_regs.sv
+	@if cmp -s rtl/jd_axi_regs.sv $(XCHECK)/broken/jd_axi_regs.sv; then \
+	    echo "no bvalid reset found to remove"; exit 1; fi
+	@if scripts/reset_xcheck.sh -o $(XCHECK)/broken -r $(XCHECK)/broken/jd_axi_regs.sv \
+	    > $(XCHECK)/broken/run.log; then \
+	    echo "reset_xcheck passed a bvalid without reset"; exit 1; fi
+	@grep 's_axi_bvalid unknown' $(XCHECK)/broken/run.log

@@ -295,10 +295,10 @@ SRAM read and output register                        2
 field and broadcast registers                        1
 product (2 stages) aligned to the power term         3
 accumulate                                           1
-filter: noise product, denominator, 6 quotient       14
-cycles, LLR products
+filter: noise product, denominator, 6 quotient       15
+cycles, LLR products and clamps
 FIFO write and output register                       2
-total                                                71
+total                                                72
 ===================================================  ======
 
 The builder writes a slot's three blocks within 41,472 cycles (half a slot)
@@ -332,10 +332,10 @@ Instance          Macro    Contents                                    Written b
 ``u_sram_tap``    512x64   taps of one slot, one transfer a word       front end    builder
 ``u_sram_mf0``    512x64   MF symbols of bank 0, two a word            front end    sequencer
 ``u_sram_mf1``    512x64   MF symbols of bank 1                        front end    sequencer
-``u_sram_c0a``    512x64   correlation bank 0, lane fields 0 and 1     builder      lanes
-``u_sram_c0b``    512x64   correlation bank 0, lane fields 2 and 3     builder      lanes
-``u_sram_c1a``    512x64   correlation bank 1, lane fields 0 and 1     builder      lanes
-``u_sram_c1b``    512x64   correlation bank 1, lane fields 2 and 3     builder      lanes
+``u_sram_c0a``    512x64   correlation bank 0, codes 4c, 4c + 1        builder      lanes
+``u_sram_c0b``    512x64   correlation bank 0, codes 4c + 2, 4c + 3    builder      lanes
+``u_sram_c1a``    512x64   correlation bank 1, codes 4c, 4c + 1        builder      lanes
+``u_sram_c1b``    512x64   correlation bank 1, codes 4c + 2, 4c + 3    builder      lanes
 ``u_sram_llr``    512x32   a-priori LLRs of one slot, one word each    decoder      mapper
 ================  =======  ==========================================  ===========  ==========
 

@@ -130,6 +130,7 @@ place_sram c1b $c1_x $upper_y R0
 # Tap and LLR SRAMs along the top edge, facing down
 set top_y [snap_down [expr {$core_top - $halo - $macro_height}] $row_height]
 place_sram tap $c0_x $top_y R0
+
 place_sram llr [snap_down [expr {$notch_x - $halo - $narrow_width}] $site_width] $top_y R0
 
 # MF banks back to back, with equal channels for the MF read logic below and
@@ -149,7 +150,9 @@ if {[lindex $macro_box(llr) 0] - [lindex $macro_box(tap) 2] < 2 * $halo} { error
 # Rows and notch
 # ------------------------------------------------------------------------------
 
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Slivers of rows between halos cannot carry the Metal1 rails, so rows
+# narrower than 60 um, which the grid cannot reach, are dropped.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 60
 
 # The die is an L, and the notch is blocked as well, so that no later step
 # puts a cell, a wire or fill there.

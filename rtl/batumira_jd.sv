@@ -3,7 +3,7 @@
 // ============================================================================
 
 module batumira_jd #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -84,6 +84,31 @@ module batumira_jd #(
     );
 
     // ------------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------------
+
+    // Every unit takes its reset from its own register, so no register sees
+    // the full fanout of the synchronizer. The keep attribute stops synthesis
+    // from merging the copies back into one flop.
+    logic             fe_reset_n;
+    logic             builder_reset_n;
+    logic             seq_reset_n;
+    logic             mapper_reset_n;
+    logic             filter_reset_n;
+    logic             dec_reset_n;
+    logic [LANES-1:0] lane_reset_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        fe_reset_n      <= core_rst_n;
+        builder_reset_n <= core_rst_n;
+        seq_reset_n     <= core_rst_n;
+        mapper_reset_n  <= core_rst_n;
+        filter_reset_n  <= core_rst_n;
+        dec_reset_n     <= core_rst_n;
+    end
+
+    // ------------------------------------------------------------------------
     // Clock gates
     // ------------------------------------------------------------------------
 
@@ -98,14 +123,14 @@ module batumira_jd #(
     // reset reaches every register.
     jd_clock_gate u_gate_filter (
         .clk         (clk),
-        .enable      (filter_enable | ~core_rst_n),
+        .enable      (filter_enable | ~filter_reset_n),
         .test_enable (scan_en),
         .gated_clk   (filter_clk)
     );
 
     jd_clock_gate u_gate_builder (
         .clk         (clk),
-        .enable      (builder_enable | ~core_rst_n),
+        .enable      (builder_enable | ~builder_reset_n),
         .test_enable (scan_en),
         .gated_clk   (builder_clk)
     );
@@ -183,7 +208,7 @@ module batumira_jd #(
 
     jd_fe_if u_fe (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (fe_reset_n),
         .fe_tap_valid (fe_tap_valid),
         .fe_tap_ready (fe_tap_ready),
         .fe_tap_last  (fe_tap_last),
@@ -231,7 +256,7 @@ module batumira_jd #(
 
     jd_band_builder u_builder (
         .clk        (builder_clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (builder_reset_n),
         .start      (bld_start),
         .codes      (bld_codes),
         .scramble   (bld_scramble),
@@ -254,6 +279,7 @@ module batumira_jd #(
     logic                seq_corr_req;
     logic                seq_corr_bank;
     logic [8:0]          seq_corr_addr;
+    logic [1:0]          seq_corr_macro;
     logic                seq_mf_req;
     logic                seq_mf_bank;
     logic [8:0]          seq_mf_addr;
@@ -268,6 +294,7 @@ module batumira_jd #(
     logic                nb_last;
     logic [LANES-1:0]    nb_self;
     logic                field_bank;
+    logic                field_half;
     logic [LANES*14-1:0] mf_re;
     logic [LANES*14-1:0] mf_im;
     logic [11:0]         noise;
@@ -283,7 +310,7 @@ module batumira_jd #(
         .LANES (LANES)
     ) u_seq (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (seq_reset_n),
         .tap_done          (tap_done),
         .tap_ok            (tap_ok),
         .tap_release       (tap_release),
@@ -312,6 +339,7 @@ module batumira_jd #(
         .corr_req          (seq_corr_req),
         .corr_bank         (seq_corr_bank),
         .corr_addr         (seq_corr_addr),
+        .corr_macro        (seq_corr_macro),
         .mf_req            (seq_mf_req),
         .mf_bank           (seq_mf_bank),
         .mf_addr           (seq_mf_addr),
@@ -327,6 +355,7 @@ module batumira_jd #(
         .nb_last           (nb_last),
         .nb_self           (nb_self),
         .field_bank        (field_bank),
+        .field_half        (field_half),
         .mf_re             (mf_re),
         .mf_im             (mf_im),
         .noise             (noise),
@@ -394,21 +423,23 @@ module batumira_jd #(
 
     // The bank under construction belongs to the builder. The sequencer reads
     // only the bank of the running slot, which is never that one.
-    logic [1:0]  corr_read;
+    logic [1:0]  corr_read_a;
+    logic [1:0]  corr_read_b;
     logic [1:0]  corr_write_a;
     logic [1:0]  corr_write_b;
     logic [63:0] corr_rdata_a [2];
     logic [63:0] corr_rdata_b [2];
 
     for (genvar b = 0; b < 2; b++) begin : g_corr_select
-        assign corr_read[b]    = seq_corr_req && seq_corr_bank == 1'(b);
+        assign corr_read_a[b]  = seq_corr_req && seq_corr_bank == 1'(b) && seq_corr_macro[0];
+        assign corr_read_b[b]  = seq_corr_req && seq_corr_bank == 1'(b) && seq_corr_macro[1];
         assign corr_write_a[b] = bld_owner[b] && bld_corr_req && !bld_corr_half;
         assign corr_write_b[b] = bld_owner[b] && bld_corr_req && bld_corr_half;
     end
 
     jd_sram_512x64 u_sram_c0a (
         .clk   (clk),
-        .req   (corr_write_a[0] | corr_read[0]),
+        .req   (corr_write_a[0] | corr_read_a[0]),
         .we    (corr_write_a[0]),
         .addr  (bld_owner[0] ? bld_corr_addr : seq_corr_addr),
         .wdata (bld_corr_wdata),
@@ -418,7 +449,7 @@ module batumira_jd #(
 
     jd_sram_512x64 u_sram_c0b (
         .clk   (clk),
-        .req   (corr_write_b[0] | corr_read[0]),
+        .req   (corr_write_b[0] | corr_read_b[0]),
         .we    (corr_write_b[0]),
         .addr  (bld_owner[0] ? bld_corr_addr : seq_corr_addr),
         .wdata (bld_corr_wdata),
@@ -428,7 +459,7 @@ module batumira_jd #(
 
     jd_sram_512x64 u_sram_c1a (
         .clk   (clk),
-        .req   (corr_write_a[1] | corr_read[1]),
+        .req   (corr_write_a[1] | corr_read_a[1]),
         .we    (corr_write_a[1]),
         .addr  (bld_owner[1] ? bld_corr_addr : seq_corr_addr),
         .wdata (bld_corr_wdata),
@@ -438,7 +469,7 @@ module batumira_jd #(
 
     jd_sram_512x64 u_sram_c1b (
         .clk   (clk),
-        .req   (corr_write_b[1] | corr_read[1]),
+        .req   (corr_write_b[1] | corr_read_b[1]),
         .we    (corr_write_b[1]),
         .addr  (bld_owner[1] ? bld_corr_addr : seq_corr_addr),
         .wdata (bld_corr_wdata),
@@ -475,7 +506,7 @@ module batumira_jd #(
 
     jd_soft_mapper u_mapper (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (mapper_reset_n),
         .llr_word   (llr_rdata[23:0]),
         .select_odd (map_select_odd),
         .first_pass (map_first_pass),
@@ -489,32 +520,46 @@ module batumira_jd #(
     // Cancellation lanes
     // ------------------------------------------------------------------------
 
-    logic [127:0]        corr_word;
+    logic [63:0]         bank_word_a;
+    logic [63:0]         bank_word_b;
+    logic [LANES*32-1:0] lane_fields;
     logic [LANES-1:0]    res_valid;
     logic [LANES*14-1:0] res_re;
     logic [LANES*14-1:0] res_im;
     logic [LANES*16-1:0] res_pwr;
     logic [LANES*12-1:0] res_rkk;
 
-    // Fields 0 and 1 come from macro a and fields 2 and 3 from macro b
-    assign corr_word = field_bank ? {corr_rdata_b[1], corr_rdata_a[1]} : {corr_rdata_b[0], corr_rdata_a[0]};
+    assign bank_word_a = field_bank ? corr_rdata_a[1] : corr_rdata_a[0];
+    assign bank_word_b = field_bank ? corr_rdata_b[1] : corr_rdata_b[0];
+
+    // Lane fields from the macro that was read
+    if (LANES == 2) begin : g_fields_half
+        assign lane_fields = field_half ? bank_word_b : bank_word_a;
+    end else begin : g_fields_full
+        assign lane_fields = {bank_word_b, bank_word_a};
+    end
 
     for (genvar i = 0; i < LANES; i++) begin : g_lane
+        (* keep *)
+        always_ff @(posedge clk) begin
+            lane_reset_n[i] <= core_rst_n;
+        end
+
         jd_clock_gate u_gate (
             .clk         (clk),
-            .enable      (lane_enable | ~core_rst_n),
+            .enable      (lane_enable | ~lane_reset_n[i]),
             .test_enable (scan_en),
             .gated_clk   (lane_clk[i])
         );
 
         jd_cancel_lane u_lane (
             .clk       (lane_clk[i]),
-            .rst_n     (core_rst_n),
+            .rst_n     (lane_reset_n[i]),
             .nb_valid  (nb_valid),
             .nb_first  (nb_first),
             .nb_last   (nb_last),
             .nb_self   (nb_self[i]),
-            .field     (corr_word[32 * i +: 24]),
+            .field     (lane_fields[32 * i +: 24]),
             .mean_re   (mean_re),
             .mean_im   (mean_im),
             .variance  (variance),
@@ -539,7 +584,7 @@ module batumira_jd #(
         .LANES (LANES)
     ) u_filter (
         .clk       (filter_clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (filter_reset_n),
         .noise     (noise),
         .res_valid (res_valid[0]),
         .res_re    (res_re),
@@ -554,9 +599,11 @@ module batumira_jd #(
     // Decoder interface
     // ------------------------------------------------------------------------
 
-    jd_dec_if u_dec (
+    jd_dec_if #(
+        .LANES (LANES)
+    ) u_dec (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (dec_reset_n),
         .dec_apr_valid (dec_apr_valid),
         .dec_apr_ready (dec_apr_ready),
         .dec_apr_last  (dec_apr_last),

@@ -30,8 +30,9 @@ module jd_band_builder (
     localparam int FLAG_FINISH       = 6;
     localparam int FLAG_FINISH_R0    = 7;
     localparam int FLAGS             = 8;
+    localparam int STAGES            = 7;
 
-    // Ten prologue reads: all of window 0 and the first two words of window 1
+    // Eight prologue reads for window 0, and two cycles for the last to land
     localparam int PROLOGUE = 10;
 
     typedef enum logic [1:0] {
@@ -56,20 +57,8 @@ module jd_band_builder (
         return value[11:0];
     endfunction
 
-    function automatic logic signed [15:0] product_round(input logic signed [24:0] first,
-                                                         input logic signed [24:0] second);
-        logic signed [25:0] value;
-        value = first;
-        value = (value + second + 26'sd512) >>> 10;
-        if (value > 26'sd32767)
-            return 16'sd32767;
-        if (value < -26'sd32768)
-            return -16'sd32768;
-        return value[15:0];
-    endfunction
-
     function automatic logic signed [17:0] accumulate(input logic signed [17:0] acc,
-                                                      input logic signed [15:0] term);
+                                                      input logic signed [14:0] term);
         logic signed [18:0] value;
         value = acc;
         value = value + term;
@@ -95,6 +84,81 @@ module jd_band_builder (
         if (value == -12'sd2048)
             return 12'sd2047;
         return -value;
+    endfunction
+
+    // Carry-save adder over 25-bit words
+    function automatic logic [49:0] compress(input logic [24:0] first,
+                                             input logic [24:0] second,
+                                             input logic [24:0] third);
+        logic [24:0] sum;
+        logic [24:0] carry;
+        sum   = first ^ second ^ third;
+        carry = (first & second) | (first & third) | (second & third);
+        return {carry[23:0], 1'b0, sum};
+    endfunction
+
+    function automatic logic [31:0] compress16(input logic [15:0] first,
+                                               input logic [15:0] second,
+                                               input logic [15:0] third);
+        logic [15:0] sum;
+        logic [15:0] carry;
+        sum   = first ^ second ^ third;
+        carry = (first & second) | (first & third) | (second & third);
+        return {carry[14:0], 1'b0, sum};
+    endfunction
+
+    // Radix-4 Booth partial product of a 13-bit multiplicand, as {negate, row}.
+    // The row sign bit comes back inverted, and BOOTH_CONSTANT takes back the
+    // offset, so the rows need no sign extension.
+    function automatic logic [15:0] booth_row(input logic signed [12:0] multiplicand,
+                                              input logic [2:0]         group);
+        logic        one;
+        logic        two;
+        logic        minus;
+        logic [14:0] row;
+        one   = group[0] ^ group[1];
+        two   = group == 3'b011 || group == 3'b100;
+        minus = group[2] && group[1:0] != 2'b11;
+        row   = '0;
+        if (one)
+            row = 15'(multiplicand);
+        if (two)
+            row = 15'(multiplicand) << 1;
+        row = row ^ {15{minus}};
+        return {minus, !row[14], row[13:0]};
+    endfunction
+
+    localparam logic [24:0] BOOTH_CONSTANT = 25'h0 - 25'h1554000;
+
+    // Product of a 12-bit multiplier and a 13-bit multiplicand, reduced to
+    // carry-save form with the given constant added
+    function automatic logic [49:0] booth_product(input logic signed [11:0] multiplier,
+                                                  input logic signed [12:0] multiplicand,
+                                                  input logic [24:0]        constant);
+        logic [24:0] rows [6];
+        logic [24:0] negates;
+        logic [12:0] groups;
+        logic [15:0] row;
+        logic [49:0] level_a;
+        logic [49:0] level_b;
+        logic [49:0] level_c;
+        logic [49:0] level_d;
+        logic [49:0] level_e;
+        logic [49:0] level_f;
+        groups  = {multiplier, 1'b0};
+        negates = '0;
+        for (int k = 0; k < 6; k++) begin
+            row        = booth_row(multiplicand, groups[2 * k +: 3]);
+            rows[k]    = 25'(row[14:0]) << (2 * k);
+            negates    = negates | (25'(row[15]) << (2 * k));
+        end
+        level_a = compress(rows[0], rows[1], rows[2]);
+        level_b = compress(rows[3], rows[4], rows[5]);
+        level_c = compress(level_a[24:0], level_a[49:25], level_b[24:0]);
+        level_d = compress(level_b[49:25], negates, constant + BOOTH_CONSTANT);
+        level_e = compress(level_c[24:0], level_c[49:25], level_d[24:0]);
+        level_f = compress(level_e[24:0], level_e[49:25], level_d[49:25]);
+        return level_f;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -182,102 +246,112 @@ module jd_band_builder (
     // Tap reads
     // ------------------------------------------------------------------------
 
-    // Reads run one window ahead in a fixed pattern. During window w, chips
-    // 0 to 5 read words 2 to 7 of window w + 1 and the last two chips read
-    // words 0 and 1 of window w + 2. Every word then lands after the copy of
-    // the window before its own and ahead of the copy of its own window.
+    // Taps load straight into the working registers, one word a cycle, as
+    // each pair of taps falls out of use. A long window reads the next window
+    // on chips 15 to 22 in the order i0 j0 i1 j1 ..., a short window on its
+    // chips 2 to 7 and the first two chips of the next in the order i0 to i3,
+    // j0 to j3. Both orders hold for either kind of next window.
 
     logic [3:0] fetch_i;
     logic [3:0] fetch_j;
     logic [2:0] fetch_antenna;
-    logic [2:0] fetch_word;
     logic       fetch_finished;
     logic       fetch_slot_end;
+    logic       read_active;
+    logic [2:0] read_count;
+    logic       read_interleaved;
+    logic       read_trigger;
+    logic       read_second;
+    logic [1:0] read_word;
     logic       fetch_valid_1;
-    logic       fetch_valid_2;
-    logic [2:0] fetch_word_1;
-    logic [2:0] fetch_word_2;
+    logic [7:0] fetch_select_1;
+    logic [7:0] load_word;
 
-    assign fetch_slot_end = fetch_word == 3'd7 && fetch_antenna == 3'd7 && fetch_i == 4'd15 && fetch_j == 4'd15;
+    assign fetch_slot_end = fetch_antenna == 3'd7 && fetch_i == 4'd15 && fetch_j == 4'd15;
+    assign read_trigger   = running && !fetch_finished && issue_chip == (issue_long ? 5'd14 : 5'd1);
+    assign read_second    = read_interleaved ? read_count[0] : read_count[2];
+    assign read_word      = read_interleaved ? read_count[2:1] : read_count[1:0];
 
-    always_comb begin
-        tap_req = 1'b0;
-        if (phase == LOAD)
-            tap_req = 1'b1;
-        if (running && !fetch_finished && (issue_chip <= 5'd5 || issue_chip >= issue_last_chip - 5'd1))
-            tap_req = 1'b1;
-    end
-
-    assign tap_addr = {fetch_antenna, fetch_word[2] ? fetch_j : fetch_i, fetch_word[1:0]};
+    assign tap_req  = read_active;
+    assign tap_addr = {fetch_antenna, read_second ? fetch_j : fetch_i, read_word};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fetch_i        <= '0;
-            fetch_j        <= '0;
-            fetch_antenna  <= '0;
-            fetch_word     <= '0;
-            fetch_finished <= 1'b0;
-            fetch_valid_1  <= 1'b0;
-            fetch_valid_2  <= 1'b0;
-            fetch_word_1   <= '0;
-            fetch_word_2   <= '0;
+            fetch_i          <= '0;
+            fetch_j          <= '0;
+            fetch_antenna    <= '0;
+            fetch_finished   <= 1'b0;
+            read_active      <= 1'b0;
+            read_count       <= '0;
+            read_interleaved <= 1'b0;
         end else begin
             if (phase == IDLE && start) begin
-                fetch_i        <= '0;
-                fetch_j        <= '0;
-                fetch_antenna  <= '0;
-                fetch_word     <= '0;
-                fetch_finished <= 1'b0;
-            end else if (tap_req) begin
-                fetch_word <= fetch_word + 3'd1;
-                if (fetch_slot_end)
-                    fetch_finished <= 1'b1;
-                if (fetch_word == 3'd7) begin
-                    fetch_antenna <= fetch_antenna + 3'd1;
-                    if (fetch_antenna == 3'd7) begin
-                        fetch_j <= fetch_j + 4'd1;
-                        if (fetch_j == 4'd15)
-                            fetch_i <= fetch_i + 4'd1;
+                fetch_i          <= '0;
+                fetch_j          <= '0;
+                fetch_antenna    <= '0;
+                fetch_finished   <= 1'b0;
+                read_active      <= 1'b1;
+                read_count       <= '0;
+                read_interleaved <= 1'b0;
+            end else begin
+                if (read_active) begin
+                    read_count <= read_count + 3'd1;
+                    if (read_count == 3'd7) begin
+                        read_active   <= 1'b0;
+                        fetch_antenna <= fetch_antenna + 3'd1;
+                        if (fetch_slot_end)
+                            fetch_finished <= 1'b1;
+                        if (fetch_antenna == 3'd7) begin
+                            fetch_j <= fetch_j + 4'd1;
+                            if (fetch_j == 4'd15)
+                                fetch_i <= fetch_i + 4'd1;
+                        end
                     end
                 end
+                if (read_trigger) begin
+                    read_active      <= 1'b1;
+                    read_count       <= '0;
+                    read_interleaved <= issue_long;
+                end
             end
-            fetch_valid_1 <= tap_req;
-            fetch_word_1  <= fetch_word;
-            fetch_valid_2 <= fetch_valid_1;
-            fetch_word_2  <= fetch_word_1;
+        end
+    end
+
+    // Word enables, registered to meet the read data
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_valid_1  <= 1'b0;
+            fetch_select_1 <= '0;
+            load_word      <= '0;
+        end else begin
+            fetch_valid_1  <= read_active;
+            fetch_select_1 <= 8'd1 << {read_second, read_word};
+            load_word      <= fetch_valid_1 ? fetch_select_1 : 8'd0;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Tap buffers
+    // Tap registers
     // ------------------------------------------------------------------------
 
-    // Words 0 to 3 of the load buffer hold code i and words 4 to 7 code j
-    logic        [47:0] load_buffer [8];
-    logic signed [11:0] tap_i_re    [8];
-    logic signed [11:0] tap_i_im    [8];
-    logic signed [11:0] tap_j_re    [8];
-    logic signed [11:0] tap_j_im    [8];
-    logic               window_start;
-
-    assign window_start = running && issue_chip == 5'd0;
+    logic [7:0][11:0] tap_i_re;
+    logic [7:0][11:0] tap_i_im;
+    logic [7:0][11:0] tap_j_re;
+    logic [7:0][11:0] tap_j_im;
 
     always_ff @(posedge clk) begin
-        if (fetch_valid_2)
-            load_buffer[fetch_word_2] <= tap_rdata[47:0];
-    end
-
-    always_ff @(posedge clk) begin
-        if (window_start) begin
-            for (int r = 0; r < 4; r++) begin
-                tap_i_re[2 * r]     <= load_buffer[r][11:0];
-                tap_i_im[2 * r]     <= load_buffer[r][23:12];
-                tap_i_re[2 * r + 1] <= load_buffer[r][35:24];
-                tap_i_im[2 * r + 1] <= load_buffer[r][47:36];
-                tap_j_re[2 * r]     <= load_buffer[4 + r][11:0];
-                tap_j_im[2 * r]     <= load_buffer[4 + r][23:12];
-                tap_j_re[2 * r + 1] <= load_buffer[4 + r][35:24];
-                tap_j_im[2 * r + 1] <= load_buffer[4 + r][47:36];
+        for (int r = 0; r < 4; r++) begin
+            if (load_word[r]) begin
+                tap_i_re[2 * r]     <= tap_rdata[11:0];
+                tap_i_im[2 * r]     <= tap_rdata[23:12];
+                tap_i_re[2 * r + 1] <= tap_rdata[35:24];
+                tap_i_im[2 * r + 1] <= tap_rdata[47:36];
+            end
+            if (load_word[4 + r]) begin
+                tap_j_re[2 * r]     <= tap_rdata[11:0];
+                tap_j_im[2 * r]     <= tap_rdata[23:12];
+                tap_j_re[2 * r + 1] <= tap_rdata[35:24];
+                tap_j_im[2 * r + 1] <= tap_rdata[47:36];
             end
         end
     end
@@ -320,9 +394,10 @@ module jd_band_builder (
         assign negative_b_next[p] = use_b_next[p] && ((^(ovsf_j & offset_b[p][3:0])) ^ scramble[offset_b[p][3:0]]);
     end
 
+    // The counts carry the rounding half of rnd(x, 2) as a bias of 2
     always_comb begin
-        negative_count_a_next = '0;
-        negative_count_b_next = '0;
+        negative_count_a_next = 4'd2;
+        negative_count_b_next = 4'd2;
         for (int p = 0; p < 8; p++) begin
             negative_count_a_next = negative_count_a_next + 4'(negative_a_next[p]);
             negative_count_b_next = negative_count_b_next + 4'(negative_b_next[p]);
@@ -343,97 +418,75 @@ module jd_band_builder (
     // ------------------------------------------------------------------------
 
     // A negated tap enters as its complement, and the count of negated taps
-    // is added once. Each term is offset by 2048 to make it unsigned, so the
-    // constant takes back 8 x 2048 and adds the rounding half of rnd(x, 2).
+    // is added once. Each term is offset by 2048 to make it unsigned, and the
+    // top bits of the count word take back 8 x 2048. The eight terms and the
+    // count are reduced to carry-save form here and added in the next stage.
 
-    localparam logic [15:0] SPREAD_CONSTANT = 16'h0002 - 16'h4000;
+    logic [15:0] spread_a_re_sum;
+    logic [15:0] spread_a_re_carry;
+    logic [15:0] spread_a_im_sum;
+    logic [15:0] spread_a_im_carry;
+    logic [15:0] spread_b_re_sum;
+    logic [15:0] spread_b_re_carry;
+    logic [15:0] spread_b_im_sum;
+    logic [15:0] spread_b_im_carry;
 
-    logic        [11:0] term_a_re [8];
-    logic        [11:0] term_a_im [8];
-    logic        [11:0] term_b_re [8];
-    logic        [11:0] term_b_im [8];
-    logic        [15:0] lower_a_re_next;
-    logic        [15:0] lower_a_im_next;
-    logic        [15:0] lower_b_re_next;
-    logic        [15:0] lower_b_im_next;
-    logic        [15:0] upper_a_re_next;
-    logic        [15:0] upper_a_im_next;
-    logic        [15:0] upper_b_re_next;
-    logic        [15:0] upper_b_im_next;
-    logic        [15:0] lower_a_re;
-    logic        [15:0] lower_a_im;
-    logic        [15:0] lower_b_re;
-    logic        [15:0] lower_b_im;
-    logic        [15:0] upper_a_re;
-    logic        [15:0] upper_a_im;
-    logic        [15:0] upper_b_re;
-    logic        [15:0] upper_b_im;
-    logic signed [15:0] sum_a_re;
-    logic signed [15:0] sum_a_im;
-    logic signed [15:0] sum_b_re;
-    logic signed [15:0] sum_b_im;
-
-    for (genvar p = 0; p < 8; p++) begin : g_term
-        logic [11:0] masked_a_re;
-        logic [11:0] masked_a_im;
-        logic [11:0] masked_b_re;
-        logic [11:0] masked_b_im;
-
-        assign masked_a_re  = {12{use_a[p]}} & (tap_i_re[p] ^ {12{negative_a[p]}});
-        assign masked_a_im  = {12{use_a[p]}} & (tap_i_im[p] ^ {12{negative_a[p]}});
-        assign masked_b_re  = {12{use_b[p]}} & (tap_j_re[p] ^ {12{negative_b[p]}});
-        assign masked_b_im  = {12{use_b[p]}} & (tap_j_im[p] ^ {12{negative_b[p]}});
-        assign term_a_re[p] = {!masked_a_re[11], masked_a_re[10:0]};
-        assign term_a_im[p] = {!masked_a_im[11], masked_a_im[10:0]};
-        assign term_b_re[p] = {!masked_b_re[11], masked_b_re[10:0]};
-        assign term_b_im[p] = {!masked_b_im[11], masked_b_im[10:0]};
-    end
-
-    // Taps 0 to 3 with the constant form the lower half, taps 4 to 7 with
-    // the count the upper half. The halves meet in the next stage.
-    always_comb begin
-        lower_a_re_next  = SPREAD_CONSTANT;
-        lower_a_im_next  = SPREAD_CONSTANT;
-        lower_b_re_next  = SPREAD_CONSTANT;
-        lower_b_im_next  = SPREAD_CONSTANT;
-        upper_a_re_next = 16'(negative_count_a);
-        upper_a_im_next = 16'(negative_count_a);
-        upper_b_re_next = 16'(negative_count_b);
-        upper_b_im_next = 16'(negative_count_b);
-        for (int p = 0; p < 4; p++) begin
-            lower_a_re_next = lower_a_re_next + 16'(term_a_re[p]);
-            lower_a_im_next = lower_a_im_next + 16'(term_a_im[p]);
-            lower_b_re_next = lower_b_re_next + 16'(term_b_re[p]);
-            lower_b_im_next = lower_b_im_next + 16'(term_b_im[p]);
-            upper_a_re_next = upper_a_re_next + 16'(term_a_re[p + 4]);
-            upper_a_im_next = upper_a_im_next + 16'(term_a_im[p + 4]);
-            upper_b_re_next = upper_b_re_next + 16'(term_b_re[p + 4]);
-            upper_b_im_next = upper_b_im_next + 16'(term_b_im[p + 4]);
+    function automatic logic [31:0] spread_reduce(input logic [7:0][11:0] taps,
+                                                  input logic [7:0]  use_mask,
+                                                  input logic [7:0]  negative,
+                                                  input logic [3:0]  count);
+        logic [15:0] terms [8];
+        logic [11:0] masked;
+        logic [31:0] level_a;
+        logic [31:0] level_b;
+        logic [31:0] level_c;
+        logic [31:0] level_d;
+        logic [31:0] level_e;
+        logic [31:0] level_f;
+        logic [31:0] level_g;
+        for (int p = 0; p < 8; p++) begin
+            masked   = {12{use_mask[p]}} & (taps[p] ^ {12{negative[p]}});
+            terms[p] = 16'({!masked[11], masked[10:0]});
         end
-    end
+        level_a = compress16(terms[0], terms[1], terms[2]);
+        level_b = compress16(terms[3], terms[4], terms[5]);
+        level_c = compress16(terms[6], terms[7], {4'hc, 8'h00, count});
+        level_d = compress16(level_a[15:0], level_a[31:16], level_b[15:0]);
+        level_e = compress16(level_b[31:16], level_c[15:0], level_c[31:16]);
+        level_f = compress16(level_d[15:0], level_d[31:16], level_e[15:0]);
+        level_g = compress16(level_f[15:0], level_f[31:16], level_e[31:16]);
+        return level_g;
+    endfunction
 
     always_ff @(posedge clk) begin
-        lower_a_re <= lower_a_re_next;
-        lower_a_im <= lower_a_im_next;
-        lower_b_re <= lower_b_re_next;
-        lower_b_im <= lower_b_im_next;
-        upper_a_re <= upper_a_re_next;
-        upper_a_im <= upper_a_im_next;
-        upper_b_re <= upper_b_re_next;
-        upper_b_im <= upper_b_im_next;
+        {spread_a_re_carry, spread_a_re_sum} <= spread_reduce(tap_i_re, use_a, negative_a, negative_count_a);
+        {spread_a_im_carry, spread_a_im_sum} <= spread_reduce(tap_i_im, use_a, negative_a, negative_count_a);
+        {spread_b_re_carry, spread_b_re_sum} <= spread_reduce(tap_j_re, use_b, negative_b, negative_count_b);
+        {spread_b_im_carry, spread_b_im_sum} <= spread_reduce(tap_j_im, use_b, negative_b, negative_count_b);
     end
 
-    assign sum_a_re = lower_a_re + upper_a_re;
-    assign sum_a_im = lower_a_im + upper_a_im;
-    assign sum_b_re = lower_b_re + upper_b_re;
-    assign sum_b_im = lower_b_im + upper_b_im;
+    // ------------------------------------------------------------------------
+    // Spread chips
+    // ------------------------------------------------------------------------
+
+    logic signed [11:0] chip_a_re;
+    logic signed [11:0] chip_a_im;
+    logic signed [11:0] chip_b_re;
+    logic signed [11:0] chip_b_im;
+
+    always_ff @(posedge clk) begin
+        chip_a_re <= spread_saturate(spread_a_re_sum + spread_a_re_carry);
+        chip_a_im <= spread_saturate(spread_a_im_sum + spread_a_im_carry);
+        chip_b_re <= spread_saturate(spread_b_re_sum + spread_b_re_carry);
+        chip_b_im <= spread_saturate(spread_b_im_sum + spread_b_im_carry);
+    end
 
     // ------------------------------------------------------------------------
     // Control pipeline
     // ------------------------------------------------------------------------
 
     logic [FLAGS-1:0] issue_flags;
-    logic [FLAGS-1:0] stage_flags [1:6];
+    logic [FLAGS-1:0] stage_flags [1:STAGES];
     logic [3:0]       finish_i;
     logic [3:0]       finish_j;
 
@@ -453,11 +506,11 @@ module jd_band_builder (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            for (int s = 1; s <= 6; s++)
+            for (int s = 1; s <= STAGES; s++)
                 stage_flags[s] <= '0;
         end else begin
             stage_flags[1] <= issue_flags;
-            for (int s = 2; s <= 6; s++)
+            for (int s = 2; s <= STAGES; s++)
                 stage_flags[s] <= stage_flags[s - 1];
         end
     end
@@ -475,28 +528,27 @@ module jd_band_builder (
     end
 
     // ------------------------------------------------------------------------
-    // Spread chips and hold line
+    // Hold line and operands
     // ------------------------------------------------------------------------
 
     // Chips 0 to 6 of channel b are kept in the hold line in long windows and
     // replayed against chips 16 to 22 of channel a for R+1.
 
-    logic signed [11:0] chip_a_re;
-    logic signed [11:0] chip_a_im;
-    logic signed [11:0] chip_b_re;
-    logic signed [11:0] chip_b_im;
+    logic [23:0]        hold_line [7];
+    logic               hold_shift;
+    logic               hold_read;
     logic signed [11:0] late_re;
     logic signed [11:0] late_im;
-    logic        [23:0] hold_line [7];
-    logic               hold_shift;
 
-    assign chip_a_re  = spread_saturate(sum_a_re);
-    assign chip_a_im  = spread_saturate(sum_a_im);
-    assign chip_b_re  = spread_saturate(sum_b_re);
-    assign chip_b_im  = spread_saturate(sum_b_im);
-    assign hold_shift = stage_flags[2][FLAG_HOLD_CAPTURE] || stage_flags[2][FLAG_HOLD_READ];
-    assign late_re    = stage_flags[2][FLAG_HOLD_READ] ? hold_line[6][11:0] : chip_b_re;
-    assign late_im    = stage_flags[2][FLAG_HOLD_READ] ? hold_line[6][23:12] : chip_b_im;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_shift <= 1'b0;
+            hold_read  <= 1'b0;
+        end else begin
+            hold_shift <= stage_flags[2][FLAG_HOLD_CAPTURE] || stage_flags[2][FLAG_HOLD_READ];
+            hold_read  <= stage_flags[2][FLAG_HOLD_READ];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (hold_shift) begin
@@ -506,14 +558,12 @@ module jd_band_builder (
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Complex products
-    // ------------------------------------------------------------------------
+    assign late_re = hold_read ? hold_line[6][11:0] : chip_b_re;
+    assign late_im = hold_read ? hold_line[6][23:12] : chip_b_im;
 
     // conj(x) * y takes three multiplies:
     //   k1 = y.re (x.re - x.im), k2 = x.re (y.im - y.re), k3 = x.im (y.re + y.im)
     //   re = k1 + k3, im = k1 + k2
-    // The operands and their pre-sums are registered with the spread chips.
 
     logic signed [11:0] x_re;
     logic signed [11:0] x_im;
@@ -537,65 +587,94 @@ module jd_band_builder (
         y_rp_sum        <= 13'(late_re) + 13'(late_im);
     end
 
-    logic signed [24:0] k1_r0;
-    logic signed [24:0] k2_r0;
-    logic signed [24:0] k3_r0;
-    logic signed [24:0] k1_rp;
-    logic signed [24:0] k2_rp;
-    logic signed [24:0] k3_rp;
+    // ------------------------------------------------------------------------
+    // Complex products
+    // ------------------------------------------------------------------------
+
+    // The products stay in carry-save form until the next stage. The sum of
+    // each part lies within 2^23, so 25 bits hold it exactly and the 16-bit
+    // saturation of the product never acts.
+
+    localparam logic [24:0] ROUND_HALF = 25'd512;
+
+    logic [24:0] r0_re_sum;
+    logic [24:0] r0_re_carry;
+    logic [24:0] r0_im_sum;
+    logic [24:0] r0_im_carry;
+    logic [24:0] rp_re_sum;
+    logic [24:0] rp_re_carry;
+    logic [24:0] rp_im_sum;
+    logic [24:0] rp_im_carry;
+
+    function automatic logic [99:0] complex_product(input logic signed [11:0] x_real,
+                                                    input logic signed [11:0] x_imaginary,
+                                                    input logic signed [12:0] x_diff,
+                                                    input logic signed [11:0] y_real,
+                                                    input logic signed [12:0] y_diff,
+                                                    input logic signed [12:0] y_total);
+        logic [49:0] k1;
+        logic [49:0] k2;
+        logic [49:0] k3;
+        logic [49:0] real_first;
+        logic [49:0] real_part;
+        logic [49:0] imaginary_first;
+        logic [49:0] imaginary_part;
+        k1              = booth_product(y_real, x_diff, ROUND_HALF);
+        k2              = booth_product(x_real, y_diff, 25'd0);
+        k3              = booth_product(x_imaginary, y_total, 25'd0);
+        real_first      = compress(k1[24:0], k1[49:25], k3[24:0]);
+        real_part       = compress(real_first[24:0], real_first[49:25], k3[49:25]);
+        imaginary_first = compress(k1[24:0], k1[49:25], k2[24:0]);
+        imaginary_part  = compress(imaginary_first[24:0], imaginary_first[49:25], k2[49:25]);
+        return {imaginary_part, real_part};
+    endfunction
 
     always_ff @(posedge clk) begin
-        k1_r0 <= y_r0_re * x_difference;
-        k2_r0 <= x_re * y_r0_difference;
-        k3_r0 <= x_im * y_r0_sum;
-        k1_rp <= y_rp_re * x_difference;
-        k2_rp <= x_re * y_rp_difference;
-        k3_rp <= x_im * y_rp_sum;
+        {r0_im_carry, r0_im_sum, r0_re_carry, r0_re_sum} <=
+            complex_product(x_re, x_im, x_difference, y_r0_re, y_r0_difference, y_r0_sum);
+        {rp_im_carry, rp_im_sum, rp_re_carry, rp_re_sum} <=
+            complex_product(x_re, x_im, x_difference, y_rp_re, y_rp_difference, y_rp_sum);
     end
 
-    logic signed [15:0] product_r0_re;
-    logic signed [15:0] product_r0_im;
-    logic signed [15:0] product_rp_re;
-    logic signed [15:0] product_rp_im;
+    // Products are cleared outside their sums, so the accumulators need no
+    // hold multiplexer.
+
+    logic [24:0]        r0_re_total;
+    logic [24:0]        r0_im_total;
+    logic [24:0]        rp_re_total;
+    logic [24:0]        rp_im_total;
+    logic signed [14:0] product_r0_re;
+    logic signed [14:0] product_r0_im;
+    logic signed [14:0] product_rp_re;
+    logic signed [14:0] product_rp_im;
+
+    assign r0_re_total = r0_re_sum + r0_re_carry;
+    assign r0_im_total = r0_im_sum + r0_im_carry;
+    assign rp_re_total = rp_re_sum + rp_re_carry;
+    assign rp_im_total = rp_im_sum + rp_im_carry;
 
     always_ff @(posedge clk) begin
-        product_r0_re <= product_round(k1_r0, k3_r0);
-        product_r0_im <= product_round(k1_r0, k2_r0);
-        product_rp_re <= product_round(k1_rp, k3_rp);
-        product_rp_im <= product_round(k1_rp, k2_rp);
+        product_r0_re <= stage_flags[5][FLAG_R0_VALID] ? r0_re_total[24:10] : 15'sd0;
+        product_r0_im <= stage_flags[5][FLAG_R0_VALID] ? r0_im_total[24:10] : 15'sd0;
+        product_rp_re <= stage_flags[5][FLAG_RP_VALID] ? rp_re_total[24:10] : 15'sd0;
+        product_rp_im <= stage_flags[5][FLAG_RP_VALID] ? rp_im_total[24:10] : 15'sd0;
     end
 
     // ------------------------------------------------------------------------
     // Accumulators
     // ------------------------------------------------------------------------
 
+    // The first term of a sum is added to zero, which loads it unchanged
     logic signed [17:0] acc_r0_re;
     logic signed [17:0] acc_r0_im;
     logic signed [17:0] acc_rp_re;
     logic signed [17:0] acc_rp_im;
 
     always_ff @(posedge clk) begin
-        if (stage_flags[5][FLAG_R0_VALID]) begin
-            if (stage_flags[5][FLAG_R0_FIRST]) begin
-                acc_r0_re <= 18'(product_r0_re);
-                acc_r0_im <= 18'(product_r0_im);
-            end else begin
-                acc_r0_re <= accumulate(acc_r0_re, product_r0_re);
-                acc_r0_im <= accumulate(acc_r0_im, product_r0_im);
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (stage_flags[5][FLAG_RP_VALID]) begin
-            if (stage_flags[5][FLAG_RP_FIRST]) begin
-                acc_rp_re <= 18'(product_rp_re);
-                acc_rp_im <= 18'(product_rp_im);
-            end else begin
-                acc_rp_re <= accumulate(acc_rp_re, product_rp_re);
-                acc_rp_im <= accumulate(acc_rp_im, product_rp_im);
-            end
-        end
+        acc_r0_re <= accumulate(stage_flags[6][FLAG_R0_FIRST] ? 18'sd0 : acc_r0_re, product_r0_re);
+        acc_r0_im <= accumulate(stage_flags[6][FLAG_R0_FIRST] ? 18'sd0 : acc_r0_im, product_r0_im);
+        acc_rp_re <= accumulate(stage_flags[6][FLAG_RP_FIRST] ? 18'sd0 : acc_rp_re, product_rp_re);
+        acc_rp_im <= accumulate(stage_flags[6][FLAG_RP_FIRST] ? 18'sd0 : acc_rp_im, product_rp_im);
     end
 
     // ------------------------------------------------------------------------
@@ -608,7 +687,7 @@ module jd_band_builder (
     logic signed [11:0] result_rp_im;
 
     always_ff @(posedge clk) begin
-        if (stage_flags[6][FLAG_FINISH]) begin
+        if (stage_flags[7][FLAG_FINISH]) begin
             result_r0_re <= finish_round(acc_r0_re);
             result_r0_im <= finish_round(acc_r0_im);
             result_rp_re <= finish_round(acc_rp_re);
@@ -673,9 +752,9 @@ module jd_band_builder (
             last_write   <= 1'b0;
             done         <= 1'b0;
         end else begin
-            if (stage_flags[6][FLAG_FINISH]) begin
+            if (stage_flags[STAGES][FLAG_FINISH]) begin
                 write_active <= 1'b1;
-                write_step   <= stage_flags[6][FLAG_FINISH_R0] ? 2'd0 : 2'd2;
+                write_step   <= stage_flags[STAGES][FLAG_FINISH_R0] ? 2'd0 : 2'd2;
             end else if (write_active) begin
                 if (write_step == 2'd3)
                     write_active <= 1'b0;

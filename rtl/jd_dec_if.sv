@@ -2,7 +2,9 @@
 // jd_dec_if.sv    A-priori stream and extrinsic output FIFO
 // ============================================================================
 
-module jd_dec_if (
+module jd_dec_if #(
+    parameter int LANES = 2
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -37,8 +39,11 @@ module jd_dec_if (
     input  logic [23:0] ext_data
 );
 
-    localparam int SET_FINAL = 351;
-    localparam int DEPTH     = 5;
+    localparam int SET_FINAL    = 351;
+    localparam int CAPACITY     = 3 * LANES / 2;
+    localparam int DEPTH        = CAPACITY - 1;
+    localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+    localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 
     // ------------------------------------------------------------------------
     // A-priori stream
@@ -49,8 +54,10 @@ module jd_dec_if (
     logic       apr_take;
     logic       apr_final;
 
+    // The reset gates only the port. Inside, the reset multiplexer of each
+    // register overrides a transfer seen in a reset cycle.
     assign dec_apr_ready = rst_n && apr_expect;
-    assign apr_take      = dec_apr_valid && dec_apr_ready;
+    assign apr_take      = dec_apr_valid && apr_expect;
     assign apr_final     = apr_count == 9'(SET_FINAL);
 
     // Status of the transfer in this cycle
@@ -94,19 +101,19 @@ module jd_dec_if (
     // Extrinsic FIFO
     // ------------------------------------------------------------------------
 
-    // The output register holds the sixth word. Credits in the sequencer keep
-    // the filter from writing a word that has no place.
+    // Three groups of words fit, counting the output register. Credits in the
+    // sequencer keep the filter from writing a word that has no place.
 
-    logic [23:0] fifo_data [DEPTH];
-    logic [2:0]  write_pointer;
-    logic [2:0]  read_pointer;
-    logic [2:0]  fifo_count;
-    logic        fifo_pop;
-    logic        out_valid;
-    logic [8:0]  out_count;
+    logic [23:0]             fifo_data [DEPTH];
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [COUNT_BITS-1:0]   fifo_count;
+    logic                    fifo_pop;
+    logic                    out_valid;
+    logic [8:0]              out_count;
 
-    assign ext_pop  = dec_ext_valid && dec_ext_ready;
-    assign fifo_pop = fifo_count != 3'd0 && (!out_valid || dec_ext_ready);
+    assign ext_pop  = out_valid && dec_ext_ready;
+    assign fifo_pop = fifo_count != '0 && (!out_valid || dec_ext_ready);
 
     always_ff @(posedge clk) begin
         if (ext_valid) begin
@@ -121,10 +128,10 @@ module jd_dec_if (
             fifo_count    <= '0;
         end else begin
             if (ext_valid)
-                write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+                write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + POINTER_BITS'(1);
             if (fifo_pop)
-                read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
-            fifo_count <= fifo_count + (ext_valid ? 3'd1 : 3'd0) - (fifo_pop ? 3'd1 : 3'd0);
+                read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + POINTER_BITS'(1);
+            fifo_count <= fifo_count + COUNT_BITS'(ext_valid) - COUNT_BITS'(fifo_pop);
         end
     end
 

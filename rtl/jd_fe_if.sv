@@ -47,8 +47,9 @@ module jd_fe_if (
     logic       tap_take;
     logic       tap_final;
 
+    // The reset gates only the port, as in the symbol stream below
     assign fe_tap_ready = rst_n & ~tap_held;
-    assign tap_take     = fe_tap_valid & fe_tap_ready;
+    assign tap_take     = fe_tap_valid & ~tap_held;
     assign tap_final    = tap_count == 9'(TAP_FINAL);
 
     always_ff @(posedge clk) begin
@@ -116,7 +117,7 @@ module jd_fe_if (
     logic [27:0] even_symbol;
 
     assign fe_sym_ready = rst_n & ~bank_busy[sym_pointer];
-    assign sym_take     = fe_sym_valid & fe_sym_ready;
+    assign sym_take     = fe_sym_valid & ~bank_busy[sym_pointer];
     assign sym_final    = sym_count == 10'(SYM_FINAL);
 
     always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jd_filter #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -29,7 +29,8 @@ module jd_filter #(
     localparam logic [3:0] PHASE_EVEN_GAIN    = 4'd8;
     localparam logic [3:0] PHASE_FIRST_LLR    = 4'd9;
     localparam logic [3:0] PHASE_ODD_GAIN     = 4'd10;
-    localparam logic [3:0] PHASE_LAST_LLR     = 4'd12;
+    localparam logic [3:0] PHASE_LAST_PRODUCT = 4'd12;
+    localparam logic [3:0] PHASE_LAST_LLR     = 4'd13;
 
     function automatic logic [11:0] clamp_gain(input logic [22:0] product);
         clamp_gain = (product[22:20] != 3'd0) ? 12'd4095 : product[19:8];
@@ -43,14 +44,18 @@ module jd_filter #(
     logic [3:0]           phase;
     logic [WORD_BITS-1:0] word;
     logic                 word_done;
+    logic                 word_last;
     logic                 noise_phase;
     logic                 load_phase;
     logic                 llr_phase;
+    logic                 shift_phase;
 
     assign word_done     = busy && (phase == PHASE_LAST_LLR);
+    assign word_last     = WORDS == 1 || word == WORD_BITS'(WORDS - 1);
     assign noise_phase   = busy && (phase <= PHASE_LAST_NOISE);
     assign load_phase    = busy && (phase >= PHASE_LOAD) && (phase <= PHASE_LOAD + 4'd1);
-    assign llr_phase     = busy && (phase >= PHASE_FIRST_LLR);
+    assign llr_phase     = busy && (phase >= PHASE_FIRST_LLR) && (phase <= PHASE_LAST_PRODUCT);
+    assign shift_phase   = busy && (phase > PHASE_FIRST_LLR);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -62,7 +67,7 @@ module jd_filter #(
             phase <= '0;
             word  <= '0;
         end else if (word_done) begin
-            busy  <= (word != WORD_BITS'(WORDS - 1));
+            busy  <= !word_last;
             phase <= '0;
             word  <= word + 1'b1;
         end else if (busy) begin
@@ -249,15 +254,22 @@ module jd_filter #(
         end
     end
 
-    // Components leave in the order I, Q of the even code, then of the odd
+    // Components leave in the order I, Q of the even code, then of the odd.
+    // The product is registered ahead of the clamp to meet the period.
     assign llr_gain_signed = {1'b0, llr_gain};
-    assign llr_sum         = component[0] * llr_gain_signed + 27'sd32768;
-    assign llr             = (llr_sum > 27'sd2097151)  ?  6'sd31 :
-                             (llr_sum < -27'sd2097152) ? -6'sd32 :
-                             llr_sum[21:16];
 
     always_ff @(posedge clk) begin
         if (llr_phase) begin
+            llr_sum <= component[0] * llr_gain_signed + 27'sd32768;
+        end
+    end
+
+    assign llr = (llr_sum > 27'sd2097151)  ?  6'sd31 :
+                 (llr_sum < -27'sd2097152) ? -6'sd32 :
+                 llr_sum[21:16];
+
+    always_ff @(posedge clk) begin
+        if (shift_phase) begin
             ext_data <= {llr, ext_data[23:6]};
         end
     end

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jd_pass_seq #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -43,6 +43,7 @@ module jd_pass_seq #(
     output logic                  corr_req,
     output logic                  corr_bank,
     output logic [8:0]            corr_addr,
+    output logic [1:0]            corr_macro,
     output logic                  mf_req,
     output logic                  mf_bank,
     output logic [8:0]            mf_addr,
@@ -62,6 +63,7 @@ module jd_pass_seq #(
     output logic                  nb_last,
     output logic [LANES-1:0]      nb_self,
     output logic                  field_bank,
+    output logic                  field_half,
     output logic [LANES*14-1:0]   mf_re,
     output logic [LANES*14-1:0]   mf_im,
 
@@ -86,7 +88,9 @@ module jd_pass_seq #(
     localparam int GROUPS       = 16 / LANES;
     localparam int GROUP_BITS   = $clog2(GROUPS);
     localparam int WORDS        = LANES / 2;
-    localparam int CREDITS      = 6;
+    localparam int WORD_BITS    = (WORDS > 1) ? $clog2(WORDS) : 1;
+    localparam int CREDITS      = 3 * WORDS;
+    localparam int SET_GROUPS   = 4 / LANES;
     localparam int MF_END       = 352;
     localparam int FETCH_TERM   = 2;
     localparam int LANE_DRAIN   = 7;
@@ -163,19 +167,19 @@ module jd_pass_seq #(
     // Bank states
     // ------------------------------------------------------------------------
 
-    bank_state_t bank_state [2];
-    logic [1:0]  bank_ready;
-    logic [1:0]  bank_built;
-    logic        bld_active;
-    logic        bld_bank;
-    logic        build_go;
-    logic        build_pick;
-    logic        running;
-    logic        run_bank;
-    logic        run_go;
-    logic        run_pick;
-    logic        finish;
-    logic [2:0]  credits;
+    bank_state_t        bank_state [2];
+    logic [1:0]         bank_ready;
+    logic [1:0]         bank_built;
+    logic               bld_active;
+    logic               bld_bank;
+    logic               build_go;
+    logic               build_pick;
+    logic               running;
+    logic               run_bank;
+    logic               run_go;
+    logic               run_pick;
+    logic               finish;
+    logic [CREDITS-1:0] credit_level;
 
     for (genvar b = 0; b < 2; b++) begin : g_bank_flags
         assign bank_ready[b] = bank_state[b] == BANK_READY;
@@ -190,7 +194,7 @@ module jd_pass_seq #(
 
     // Every word of the previous slot must have left before a new slot runs,
     // so that the filter never sees the noise variance change under a group.
-    assign run_go   = !running && |bank_built && credits == 3'(CREDITS);
+    assign run_go   = !running && |bank_built && credit_level[CREDITS-1];
     assign run_pick = !bank_built[0];
 
     always_ff @(posedge clk) begin
@@ -335,7 +339,7 @@ module jd_pass_seq #(
     // a-priori transfer, because that group's first 16 terms read no LLR.
     assign pass_next = apr_wait && apr_last_seen && !apr_discard;
     assign finish    = apr_wait && apr_done && (apr_discard || !apr_ok);
-    assign credit_ok = credits >= 3'(WORDS);
+    assign credit_ok = credit_level[WORDS-1];
     assign issue     = !a_busy && credit_ok && (pass_open || pass_next);
 
     always_ff @(posedge clk) begin
@@ -405,11 +409,18 @@ module jd_pass_seq #(
     // Credits
     // ------------------------------------------------------------------------
 
+    // Bit i of the level is set while more than i credits are held. An issue
+    // takes WORDS credits and a popped word returns one, so the count moves by
+    // a shift and the compares are single bits.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            credits <= 3'(CREDITS);
-        end else begin
-            credits <= credits - (issue ? 3'(WORDS) : 3'd0) + (ext_pop ? 3'd1 : 3'd0);
+            credit_level <= '1;
+        end else if (issue && ext_pop) begin
+            credit_level <= credit_level >> (WORDS - 1);
+        end else if (issue) begin
+            credit_level <= credit_level >> WORDS;
+        end else if (ext_pop) begin
+            credit_level <= {credit_level[CREDITS-2:0], 1'b1};
         end
     end
 
@@ -431,6 +442,10 @@ module jd_pass_seq #(
 
     // The stage rests on term 0 of the next group and advances on issue. It
     // then runs through term 47 and moves to term 0 of the following group.
+    // The compares on the term and the period are kept as flags that are
+    // loaded one term ahead.
+
+    localparam int LANE_BITS = $clog2(LANES);
 
     logic [5:0]            a_term;
     logic [5:0]            a_period;
@@ -443,58 +458,99 @@ module jd_pass_seq #(
     logic [7:0]            a_corr_addr;
     logic                  a_advance;
     logic                  a_term_end;
+    logic                  a_block_low;
+    logic                  a_block_high;
+    logic                  a_period_end;
     logic                  a_group_end;
+    logic                  a_set_end;
     logic                  a_outside;
 
     assign a_advance    = issue || a_busy;
-    assign a_term_end   = a_term == 6'd47;
     assign a_group_end  = a_group == GROUP_BITS'(GROUPS - 1);
-    assign a_last_group = a_group_end && a_period == 6'd43;
+    assign a_set_end    = SET_GROUPS == 1 || a_group[0];
+    assign a_last_group = a_group_end && a_period_end;
     assign a_pass_end   = a_busy && a_term_end && a_last_group;
-    assign a_outside    = (a_term < 6'd16 && a_edge_low) || (a_term >= 6'd32 && a_edge_high);
+    assign a_outside    = (a_block_low && a_edge_low) || (a_block_high && a_edge_high);
 
+    // Term within the group
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            a_busy      <= 1'b0;
-            a_term      <= '0;
-            a_period    <= '0;
-            a_group     <= '0;
-            a_edge_low  <= 1'b1;
-            a_edge_high <= 1'b0;
+            a_busy       <= 1'b0;
+            a_term       <= '0;
+            a_term_end   <= 1'b0;
+            a_block_low  <= 1'b1;
+            a_block_high <= 1'b0;
+        end else if (a_advance) begin
+            if (!a_term_end) begin
+                a_busy       <= 1'b1;
+                a_term       <= a_term + 6'd1;
+                a_term_end   <= a_term == 6'd46;
+                a_block_low  <= a_block_low && a_term[3:0] != 4'd15;
+                a_block_high <= a_block_high || a_term == 6'd31;
+            end else begin
+                a_busy       <= 1'b0;
+                a_term       <= '0;
+                a_term_end   <= 1'b0;
+                a_block_low  <= 1'b1;
+                a_block_high <= 1'b0;
+            end
+        end
+    end
+
+    // Group and period
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            a_period     <= '0;
+            a_period_end <= 1'b0;
+            a_group      <= '0;
+            a_edge_low   <= 1'b1;
+            a_edge_high  <= 1'b0;
+        end else if (a_busy && a_term_end) begin
+            if (!a_group_end) begin
+                a_group <= a_group + GROUP_BITS'(1);
+            end else if (!a_period_end) begin
+                a_group      <= '0;
+                a_period     <= a_period + 6'd1;
+                a_period_end <= a_period == 6'd42;
+                a_edge_low   <= a_period == 6'd21;
+                a_edge_high  <= a_period == 6'd20 || a_period == 6'd42;
+            end else begin
+                a_group      <= '0;
+                a_period     <= '0;
+                a_period_end <= 1'b0;
+                a_edge_low   <= 1'b1;
+                a_edge_high  <= 1'b0;
+            end
+        end
+    end
+
+    // Addresses. With two lanes an even group and the odd group after it read
+    // the same 48 correlation words, so the address steps back to term 0
+    // between them.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             a_llr_base  <= LLR_BASE_START;
             a_llr_addr  <= LLR_BASE_START;
             a_corr_addr <= '0;
         end else if (a_advance) begin
             if (!a_term_end) begin
-                a_busy      <= 1'b1;
-                a_term      <= a_term + 6'd1;
                 a_corr_addr <= a_corr_addr + 8'd1;
                 if (a_term[0])
                     a_llr_addr <= a_llr_addr + 9'd1;
+            end else if (!a_group_end && a_set_end) begin
+                a_corr_addr <= a_corr_addr + 8'd1;
+                a_llr_addr  <= a_llr_base;
+            end else if (!a_group_end) begin
+                a_corr_addr <= a_corr_addr - 8'd47;
+                a_llr_addr  <= a_llr_base;
+            end else if (!a_period_end) begin
+                a_corr_addr <= '0;
+                a_llr_base  <= {a_llr_base[8:3] + 6'd1, 3'd0};
+                a_llr_addr  <= {a_llr_base[8:3] + 6'd1, 3'd0};
             end else begin
-                a_busy <= 1'b0;
-                a_term <= '0;
-                if (!a_group_end) begin
-                    a_group     <= a_group + GROUP_BITS'(1);
-                    a_corr_addr <= a_corr_addr + 8'd1;
-                    a_llr_addr  <= a_llr_base;
-                end else if (a_period != 6'd43) begin
-                    a_group     <= '0;
-                    a_period    <= a_period + 6'd1;
-                    a_edge_low  <= a_period == 6'd21;
-                    a_edge_high <= a_period == 6'd20 || a_period == 6'd42;
-                    a_corr_addr <= '0;
-                    a_llr_base  <= a_llr_base + 9'd8;
-                    a_llr_addr  <= a_llr_base + 9'd8;
-                end else begin
-                    a_group     <= '0;
-                    a_period    <= '0;
-                    a_edge_low  <= 1'b1;
-                    a_edge_high <= 1'b0;
-                    a_corr_addr <= '0;
-                    a_llr_base  <= LLR_BASE_START;
-                    a_llr_addr  <= LLR_BASE_START;
-                end
+                a_corr_addr <= '0;
+                a_llr_base  <= LLR_BASE_START;
+                a_llr_addr  <= LLR_BASE_START;
             end
         end
     end
@@ -526,6 +582,7 @@ module jd_pass_seq #(
     logic             c_outside;
     logic [LANES-1:0] c_self;
     logic [7:0]       c_addr;
+    logic             c_half;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -537,6 +594,7 @@ module jd_pass_seq #(
             c_outside    <= 1'b0;
             c_self       <= '0;
             c_addr       <= '0;
+            c_half       <= 1'b0;
             corr_bank    <= 1'b0;
         end else begin
             c_valid      <= a_advance;
@@ -546,15 +604,19 @@ module jd_pass_seq #(
             c_first_pass <= a_first_pass;
             c_outside    <= a_outside;
             c_addr       <= a_corr_addr;
+            c_half       <= SET_GROUPS > 1 && a_group[0];
             corr_bank    <= run_bank;
             for (int l = 0; l < LANES; l++) begin
-                c_self[l] <= a_term == 6'(16 + l) + 6'(a_group) * 6'(LANES);
+                c_self[l] <= !a_block_low && !a_block_high && a_term[3:0] == {a_group, LANE_BITS'(l)};
             end
         end
     end
 
-    assign corr_req  = c_valid;
-    assign corr_addr = {1'b0, c_addr};
+    // With two lanes a group needs only its own macro of the bank, a for even
+    // groups and b for odd ones. The other macro is left idle.
+    assign corr_req   = c_valid;
+    assign corr_addr  = {1'b0, c_addr};
+    assign corr_macro = SET_GROUPS > 1 ? {c_half, !c_half} : 2'b11;
 
     // ------------------------------------------------------------------------
     // Term stage: mapper control
@@ -565,6 +627,7 @@ module jd_pass_seq #(
     logic             m_last;
     logic [LANES-1:0] m_self;
     logic             m_bank;
+    logic             m_half;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -573,6 +636,7 @@ module jd_pass_seq #(
             m_last         <= 1'b0;
             m_self         <= '0;
             m_bank         <= 1'b0;
+            m_half         <= 1'b0;
             map_select_odd <= 1'b0;
             map_first_pass <= 1'b0;
             map_outside    <= 1'b0;
@@ -582,6 +646,7 @@ module jd_pass_seq #(
             m_last         <= c_valid && c_last;
             m_self         <= c_valid ? c_self : '0;
             m_bank         <= corr_bank;
+            m_half         <= c_half;
             map_select_odd <= c_odd;
             map_first_pass <= c_first_pass;
             map_outside    <= c_outside;
@@ -599,12 +664,14 @@ module jd_pass_seq #(
             nb_last    <= 1'b0;
             nb_self    <= '0;
             field_bank <= 1'b0;
+            field_half <= 1'b0;
         end else begin
             nb_valid   <= m_valid;
             nb_first   <= m_first;
             nb_last    <= m_last;
             nb_self    <= m_self;
             field_bank <= m_bank;
+            field_half <= m_half;
         end
     end
 
@@ -616,15 +683,17 @@ module jd_pass_seq #(
     // 0 when a slot starts. A pass ends on the last word, so the fetch during
     // the last group brings group 0 of the next pass.
 
-    logic                     fetch_start;
-    logic [8:0]               mf_next;
-    logic [$clog2(WORDS)-1:0] mf_word;
-    logic [1:0]               mf_pipe_valid;
-    logic [$clog2(WORDS)-1:0] mf_pipe_word [2];
-    logic [1:0]               mf_pipe_bank;
-    logic [63:0]              mf_rdata;
+    logic                 fetch_start;
+    logic                 fetch_last;
+    logic [8:0]           mf_next;
+    logic [WORD_BITS-1:0] mf_word;
+    logic [1:0]           mf_pipe_valid;
+    logic [WORD_BITS-1:0] mf_pipe_word [2];
+    logic [1:0]           mf_pipe_bank;
+    logic [63:0]          mf_rdata;
 
     assign fetch_start = run_go || (a_busy && a_term == 6'(FETCH_TERM));
+    assign fetch_last  = WORDS == 1 || mf_word == WORD_BITS'(WORDS - 1);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -640,10 +709,10 @@ module jd_pass_seq #(
                 mf_next <= 9'(WORDS);
             end else begin
                 mf_addr <= mf_next;
-                mf_next <= mf_next + 9'(WORDS) == 9'(MF_END) ? 9'd0 : mf_next + 9'(WORDS);
+                mf_next <= mf_next == 9'(MF_END - WORDS) ? 9'd0 : mf_next + 9'(WORDS);
             end
-        end else if (mf_req && mf_word != $clog2(WORDS)'(WORDS - 1)) begin
-            mf_word <= mf_word + $clog2(WORDS)'(1);
+        end else if (mf_req && !fetch_last) begin
+            mf_word <= mf_word + WORD_BITS'(1);
             mf_addr <= mf_addr + 9'd1;
         end else begin
             mf_req <= 1'b0;
@@ -668,14 +737,13 @@ module jd_pass_seq #(
 
     assign mf_rdata = mf_pipe_bank[1] ? mf_rdata_bank1 : mf_rdata_bank0;
 
-    // A word holds the even code in bits 27:0 and the odd code in bits 59:32
+    // A word holds the even code in bits 27:0 and the odd code in bits 59:32.
+    // These data registers have no reset, because the fetch of group 0 at the
+    // slot start always loads them before a lane reads them.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            mf_re <= '0;
-            mf_im <= '0;
-        end else if (mf_pipe_valid[1]) begin
+        if (mf_pipe_valid[1]) begin
             for (int w = 0; w < WORDS; w++) begin
-                if (mf_pipe_word[1] == $clog2(WORDS)'(w)) begin
+                if (mf_pipe_word[1] == WORD_BITS'(w)) begin
                     mf_re[(2 * w) * 14 +: 14]     <= mf_rdata[13:0];
                     mf_im[(2 * w) * 14 +: 14]     <= mf_rdata[27:14];
                     mf_re[(2 * w + 1) * 14 +: 14] <= mf_rdata[45:32];

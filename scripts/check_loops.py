@@ -567,7 +567,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", help="Liberty file (default: kit slow corner)")
     parser.add_argument("--top", default="batumira_jd")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--report", help="write the table to this file as well")
     arguments = parser.parse_args()
 

@@ -75,7 +75,7 @@ foreach cell [all_registers -cells] {
 }
 
 set expected {}
-for {set lane 0} {$lane < [setting LOOP_LANES 4]} {incr lane} {
+for {set lane 0} {$lane < [setting LOOP_LANES 2]} {incr lane} {
     foreach register {acc_re acc_im acc_pwr} { lappend expected "g_lane\[$lane\].u_lane.$register" }
 }
 foreach register {acc_r0_re acc_r0_im acc_rp_re acc_rp_im} { lappend expected "u_builder.$register" }
