@@ -37,6 +37,7 @@
       "+test=errors_apr",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_sweep",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=axi",
       "+test=p8"
