@@ -20,8 +20,9 @@ SYNTH_V       := $(BUILD_ROOT)/synth/synth.v
 FLOORPLAN_ODB := $(BUILD_ROOT)/floorplan/floorplan.odb
 PDN_ODB       := $(BUILD_ROOT)/pdn/pdn.odb
 PLACE_ODB     := $(BUILD_ROOT)/place/place.odb
+GROUTE_ODB    := $(BUILD_ROOT)/groute/groute.odb
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-broken \
+.PHONY: all synth floorplan pdn place groute check-floorplan check-floorplan-broken \
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
         loop-slack reset-xcheck reset-xcheck-broken
 
@@ -54,6 +55,9 @@ $(STAMPS)/pdn.sha: $(FLOORPLAN_ODB) flow/setup.tcl flow/pdn.tcl FORCE
 $(STAMPS)/place.sha: $(PDN_ODB) flow/setup.tcl flow/scan.tcl flow/place.tcl constraints/func.sdc FORCE
 	$(stamp)
 
+$(STAMPS)/groute.sha: $(PLACE_ODB) flow/setup.tcl flow/groute.tcl constraints/func.sdc FORCE
+	$(stamp)
+
 FORCE:
 
 # ------------------------------------------------------------------------------
@@ -74,6 +78,11 @@ pdn: $(PDN_ODB)
 $(PDN_ODB): $(STAMPS)/pdn.sha
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+
+groute: $(GROUTE_ODB)
+$(GROUTE_ODB): $(STAMPS)/groute.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 || (tail -20 $(@D)/groute.log; exit 1)
 
 place: $(PLACE_ODB)
 $(PLACE_ODB): $(STAMPS)/place.sha

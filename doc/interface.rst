@@ -110,8 +110,10 @@ high on the 352nd word of every pass.
 ----------------
 
 fe_tap_ready is high while the tap SRAM is free and is low from the 512th
-transfer of a slot until the builder has read the slot. fe_sym_ready is high
-while an MF bank is free to take a slot. dec_apr_ready is high only while the
+transfer of a slot until the builder has read the slot. The symbol streams
+of successive slots go to MF banks 0 and 1 in turn, a dropped slot taking
+its turn too, and fe_sym_ready is high while the bank whose turn it is is
+free. dec_apr_ready is high only while the
 detector waits for an a-priori set, which is after every group of a pass
 has been issued, and never while a pass reads the LLR SRAM. dec_ext_valid
 is high while the output FIFO holds a word.
@@ -202,6 +204,9 @@ a-priori transfer while a pass reads the LLR SRAM      not possible; dec_apr_rea
 a-priori set while no pass waits for one               not possible; dec_apr_ready is low
 mismatched last flag                                   as section 2.4
 slot start while COMMIT is set                         the staging set is copied, and COMMIT clears
+slot start while aresetn clears a set COMMIT           the staging set is copied if the core still samples
+                                                       COMMIT set at the slot start, and the most recent
+                                                       set is used otherwise; either outcome is allowed
 =====================================================  ===========================================================
 
 5 Resets
@@ -221,12 +226,12 @@ takes, and the cycle in which the registers clear. For aresetn they cover
 the two synchronizer stages, the cycle in which the registers clear and one
 cycle of margin.
 
-The core is in reset from the third clk edge after rst_n is sampled low
-until the third clk edge after it is sampled high. The register file is in
-reset from the second aclk edge after aresetn is sampled low until the
-second aclk edge after it is sampled high. While a domain is in reset, no
-port of that domain accepts a transfer
-(all ready and valid outputs of that domain are low) and the other domain
+Counting the clock edge that first samples a reset low as edge 0, the
+core is in reset from clk edge 2 until clk edge 2 after the edge that
+first samples rst_n high, and the register file from aclk edge 1 until aclk
+edge 1 after the edge that first samples aresetn high. While a domain is in
+reset, no port of that domain accepts a transfer (all ready and valid
+outputs of that domain are low) and the other domain
 keeps running. Each domain passes its in-reset state to the other as a
 level. An event that the other domain signals by a toggle is not counted
 while either domain is in reset, and is compared normally from the first
