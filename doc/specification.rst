@@ -184,28 +184,29 @@ after pass ``P`` is accepted and discarded.
 3.1 Units
 ---------
 
-The units of the level, their instances and their cell estimates are
-given below. The estimates are corrected from the first synthesis in
-section 8.
+The units of the level and their instances are given below. The cell
+counts come from a standalone synthesis of each module with the slow
+Liberty, and the planned figures are those of the first plan.
 
-=======================  =====================  ==============================================  ======
-Module                   Instance               Function                                        Cells
-=======================  =====================  ==============================================  ======
-``batumira_jd``          top                    wiring, SRAM port selection, clock gates        300
-``jd_fe_if``             ``u_fe``               tap and symbol streams into their SRAMs         1,000
-``jd_band_builder``      ``u_builder``          spread channels, two complex MACs               7,500
-``jd_pass_seq``          ``u_seq``              slots, passes, groups, neighbours, addressing   2,500
-``jd_soft_mapper``       ``u_mapper``           LLR pair to mean and variance                   400
-``jd_cancel_lane``       ``g_lane[i].u_lane``   product, residual and power accumulators        3,000
-``jd_filter``            ``u_filter``           reciprocal and extrinsic LLRs, a word at once   3,000
-``jd_dec_if``            ``u_dec``              a-priori stream, extrinsic FIFO                 1,200
-``jd_axi_regs``          ``u_regs``             AXI4-Lite register file (aclk)                  1,400
-``jd_sram_512x64``       ``u_sram_*``           macro wrapper, output register                  64
-``jd_sram_512x32``       ``u_sram_llr``         macro wrapper, output register                  32
-``jd_clock_gate``        per enable group       sg13g2_slgcp_1, test enable from scan_en        1
-``jd_reset_sync``        ``u_rst_core``,        two-flop reset synchronizer                     3
+=======================  =====================  ==============================================  =======  ========
+Module                   Instance               Function                                        Planned  Measured
+=======================  =====================  ==============================================  =======  ========
+``batumira_jd``          top                    wiring, SRAM port selection, clock gates        300      40
+``jd_fe_if``             ``u_fe``               tap and symbol streams into their SRAMs         1,000    325
+``jd_band_builder``      ``u_builder``          spread channels, two complex MACs               7,500    10,683
+``jd_pass_seq``          ``u_seq``              slots, passes, groups, neighbours, addressing   2,500    2,008
+``jd_soft_mapper``       ``u_mapper``           LLR pair to mean and variance                   400      240
+``jd_cancel_lane``       ``g_lane[i].u_lane``   product, residual and power accumulators        3,000    3,935
+``jd_filter``            ``u_filter``           reciprocal and extrinsic LLRs, a word at once   3,000    4,275
+``jd_dec_if``            ``u_dec``              a-priori stream, extrinsic FIFO                 1,200    606
+``jd_axi_regs``          ``u_regs``             AXI4-Lite register file (aclk)                  1,400    848
+``jd_sram_512x64``       ``u_sram_*``           macro wrapper, output register                  64       67
+``jd_sram_512x32``       ``u_sram_llr``         macro wrapper, output register                  32       35
+``jd_clock_gate``        per lane, filter,      sg13g2_slgcp_1, test enable from scan_en        1        1
+                         builder
+``jd_reset_sync``        ``u_rst_core``,        two-flop reset synchronizer                     3        3
                          ``u_rst_axi``
-=======================  =====================  ==============================================  ======
+=======================  =====================  ==============================================  =======  ========
 
 3.2 Lanes and Groups
 --------------------
@@ -424,6 +425,25 @@ The outline follows from the cell area ``A_cell`` and the macro area
 ``A_L = (A_cell + A_macro) / 0.53``, ``H = sqrt(A_L / (0.82 x 1.4))``,
 ``W = 1.4 H``
 
+With the scan-replaced cell area of section 9 (477,331 um\ :sup:`2`) the
+floorplan script gives the outline below. It is not frozen yet and follows
+the netlist until RTL freeze.
+
+=====================================  ======================
+Figure                                 Value
+=====================================  ======================
+die bounding box                       2,288.16 x 1,632.96 um
+core bounding box                      2,278.08 x 1,625.40 um
+core area of the L                     3,032,320 um2
+notch of the die                       915.36 x 733.32 um
+utilization over the L                 53.02%
+channels for the MF and front end      146.6 um
+=====================================  ======================
+
+The channels between the MF SRAMs and their neighbours come out at 147 um
+rather than the first plan's 200 um, because the outline shrank with
+two lanes.
+
 7.2 Macros and Pins
 -------------------
 
@@ -465,3 +485,43 @@ The straps are 2.0 um Metal5 at a 37.8 um pitch and 6.0 um TopMetal1 at a
 the block's TopMetal1 pins with the chip's TopMetal2 straps. The grid is
 designed for 2%, so that the chip's own grid keeps a share of the supply
 budget.
+
+9 Sizing
+========
+
+The first synthesis at ``LANES`` = 4 gave 38,538 logic cells, and its
+placement 49,455 placed cells against the planned 32,000. The builder
+(13,599 cells against 7,500) and the filter (8,597 against 3,000) were
+the largest misses. Both were restructured without a change of function
+(tap words loaded straight into the working registers and Booth rows in
+the builder, a shared noise multiplier, quotient digits that build the gain
+and one LLR multiplier in the filter). A lane costs about 4,300 placed
+cells, so ``LANES`` = 2 comes nearest the planned 32,000 placed cells, and
+the block is built with two lanes. ``LANES`` = 3 is not offered, because a
+group of three codes would split an extrinsic word between two groups.
+
+The sizes measured at ``LANES`` = 2 are given below, from the placement
+run recorded in the run table.
+
+===================================================  ============
+Figure                                               Value
+===================================================  ============
+synthesized logic cells (without the 8 macros)       26,416
+placed cells (tie cells included)                    35,280
+tie cells among them                                 5,189
+standard-cell area after scan replacement            477,331 um2
+standard-cell area after placement                   547,579 um2
+macro area                                           1,130,437 um2
+===================================================  ============
+
+The planned size is corrected to about 35,300 placed cells. Every flip-flop
+of the kit has a reset pin, and a flip-flop whose reset is synchronous has
+that pin tied high by a tie cell of its own, so about one placed cell in
+seven is a tie cell.
+
+With two lanes a pass takes 16,896 cycles, so four passes take 67,584 of
+a slot's 82,944 cycles before the decoder's own time between passes is
+counted. The ITER register allows up to eight passes, and a slot that runs
+more than the slot time allows delays the slots after it. The per-group rate of 48 cycles and the
+latency of section 3.5 are unchanged.
+
