@@ -116,7 +116,8 @@ signoff-ci:
 
 # Every step runs, and any failure fails CI.
 ci:
-	$(MAKE) -k --no-print-directory signoff-ci place early check-floorplan check-floorplan-broken
+	$(MAKE) -k --no-print-directory signoff-ci place early check-floorplan check-floorplan-broken \
+	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken
 
 # ------------------------------------------------------------------------------
 # Pictures and cleaning

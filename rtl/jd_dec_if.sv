@@ -110,6 +110,7 @@ module jd_dec_if #(
     logic [COUNT_BITS-1:0]   fifo_count;
     logic                    fifo_pop;
     logic                    out_valid;
+    logic                    out_last;
     logic [8:0]              out_count;
 
     assign ext_pop  = out_valid && dec_ext_ready;
@@ -140,11 +141,11 @@ module jd_dec_if #(
         if (!rst_n) begin
             out_valid    <= 1'b0;
             out_count    <= '0;
-            dec_ext_last <= 1'b0;
+            out_last     <= 1'b0;
         end else if (fifo_pop) begin
             out_valid    <= 1'b1;
             out_count    <= out_count == 9'(SET_FINAL) ? 9'd0 : out_count + 9'd1;
-            dec_ext_last <= out_count == 9'(SET_FINAL);
+            out_last     <= out_count == 9'(SET_FINAL);
         end else if (dec_ext_ready) begin
             out_valid <= 1'b0;
         end
@@ -157,5 +158,6 @@ module jd_dec_if #(
     end
 
     assign dec_ext_valid = rst_n && out_valid;
+    assign dec_ext_last  = rst_n && out_last;
 
 endmodule
