@@ -12,42 +12,43 @@ Batumira-JD Design Review
 The plan was read against the requirements by reviewers who had no part in
 it, working concrete cases through it. Each finding below gives the failing
 case, its severity, the fix now in the specification and the test or run
-that covers it. The status column says whether that test or run has passed.
+that covers it. The status column says whether that test or run has passed
+(partly: the part that can run before detailed routing has passed).
 
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
 ====  ==========================================================  ========  ======================================================  ============================================  ========
-R1    With one symbol leaving the filter every 12 cycles, the     high      A word is codes 2i and 2i+1 of one period and the       bench run ``workload``, figure                STATUS_R1
+R1    With one symbol leaving the filter every 12 cycles, the     high      A word is codes 2i and 2i+1 of one period and the       bench run ``workload``, figure                passed   
       second symbol of the first word is ready 12 cycles after              filter finishes both together. The first group of a     ``apr_to_ext_cycles`` on every pass
       the first, so the first extrinsic transfer comes 87 cycles            pass issues on the cycle of the last a-priori
       after the last a-priori transfer, against 80.                         transfer. Budget 72 cycles (specification 3.5).
-R2    The builder works one slot ahead, so a commit taken at the  high      The builder copies the staging set into the shadow      bench run ``commit``                          STATUS_R2
+R2    The builder works one slot ahead, so a commit taken at the  high      The builder copies the staging set into the shadow      bench run ``commit``                          passed   
       start of slot N+1's passes pairs new codes with blocks                set of the bank it fills; the passes use that set.
       built under the old ones.                                             COMMIT reads 1 until taken and a staging write while
                                                                             it is set answers SLVERR.
-R3    aresetn alone clears the aclk-side toggle and the clk side  high      Crossing sources reset synchronously; each domain       bench runs ``reset_core``, ``reset_axi``,     STATUS_R3
+R3    aresetn alone clears the aclk-side toggle and the clk side  high      Crossing sources reset synchronously; each domain       bench runs ``reset_core``, ``reset_axi``,     passed   
       sees a phantom commit. An asynchronous assertion reaches              passes its in-reset state as a level; receivers         ``reset_both``
       the other domain untimed.                                             follow the toggle while either domain is in reset.
-R4    Results reach the FIFO 70 to 106 cycles after issue, so a   medium    Credits for a group's words are taken at issue and      bench run ``stalls``                          STATUS_R4
+R4    Results reach the FIFO 70 to 106 cycles after issue, so a   medium    Credits for a group's words are taken at issue and      bench run ``stalls``                          passed   
       room check on current occupancy admits groups that                    returned on each pop, with a FIFO of 6 words.
       overflow it while dec_ext_ready is low.
-R5    A late fe_tap_last wraps the tap address, an early one      medium    Every stream is counted against its length, ready goes  bench run ``errors``                          STATUS_R5
+R5    A late fe_tap_last wraps the tap address, an early one      medium    Every stream is counted against its length, ready goes  bench run ``errors``                          passed   
       leaves old taps, an early dec_apr_last starts a pass on               low at the count, a mismatched last sets an error bit
       stale words, and a transfer during a pass collides on the             and irq and drops the slot, and dec_apr_ready is low
       LLR SRAM.                                                             while a pass reads.
-R6    A lane cancels its own symbol, so its output is not         high      The sequencer marks the own-code term, the product is   bench run ``own``, every pass after the       STATUS_R6
+R6    A lane cancels its own symbol, so its output is not         high      The sequencer marks the own-code term, the product is   bench run ``own``, every pass after the       passed   
       extrinsic; zeroing the diagonal would lose R_kk.                      cleared ahead of the accumulator and R_kk is passed to  first in every run
                                                                             the filter.
-R7    One 48-bit transfer per tap would need 1,024 words for a    high      One transfer carries two taps of one antenna and code,  every bench run drives 512 tap transfers a    STATUS_R7
+R7    One 48-bit transfer per tap would need 1,024 words for a    high      One transfer carries two taps of one antenna and code,  every bench run drives 512 tap transfers a    passed   
       slot against the 512 of the tap SRAM.                                 512 transfers a slot.                                   slot
-R8    With the builder and sequencer above the correlation rows,  high      The builder and sequencer sit under the notch east of   first placement, per-region density           STATUS_R8
+R8    With the builder and sequencer above the correlation rows,  high      The builder and sequencer sit under the notch east of   first placement, per-region density           passed   
       the upper leg holds 81% before repair while the bottom                the c1 bank; the upper correlation row drops.
       strip is at 27%.
-R9    The upper leg reaches the lane field only through 40 um     medium    A gap of at least 120 um between the c0 and c1          global route of the first full pass           STATUS_R9
+R9    The upper leg reaches the lane field only through 40 um     medium    A gap of at least 120 um between the c0 and c1          global route of the first full pass           partly   
       strips, about 290 nets against about 320 usable tracks.               columns.
-R10   A 12x6 multiply, round, saturate, add and saturate take     medium    Two product stages and three power stages; the          placed timing and the loop slack report       STATUS_R10
+R10   A 12x6 multiply, round, saturate, add and saturate take     medium    Two product stages and three power stages; the          placed timing and the loop slack report       passed   0
       about 9 ns against about 7.5 ns available.                            accumulator loops stay one cycle.
-R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR-drop run of the first full pass            STATUS_R11
+R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR-drop run of the first full pass            passed   1
       would go to the block.                                                designed for 2%.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 
@@ -60,18 +61,44 @@ and is fixed in the specification.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
 ====  ==========================================================  ========  ======================================================  ============================================  ========
-S1    A commit reaches only the shadow set of the bank that the   high      At a slot start with COMMIT clear the most recent set   bench run ``workload`` (wl2 reuses wl1's      STATUS_S1
+S1    A commit reaches only the shadow set of the bank that the   high      At a slot start with COMMIT clear the most recent set   bench run ``workload`` (wl2 reuses wl1's      passed   
       next slot starts in; later slots alternate between the                is copied into the new bank's shadow set.               configuration) and ``commit``
       new and the old set.
-S2    The set that the decoder returns after a slot's last pass   high      The decoder returns a set after every pass and the      bench run ``workload``                        STATUS_S2
+S2    The set that the decoder returns after a slot's last pass   high      The decoder returns a set after every pass and the      bench run ``workload``                        passed   
       is stored and used by the next slot's second pass.                    final one is accepted and discarded.
-S3    After a late tap last, the surplus transfer is taken as     medium    Transfers after the count are taken and discarded up    bench run ``errors``                          STATUS_S3
+S3    After a late tap last, the surplus transfer is taken as     medium    Transfers after the count are taken and discarded up    bench run ``errors``                          passed   
       the first of the next slot, so every later slot pairs                 to the one with last, as part of the same slot.
       taps with the wrong symbols.
-S4    An asynchronous reset assertion reaches the crossing        high      Both resets are synchronized for assertion and release  bench runs ``reset_core``, ``reset_axi``;     STATUS_S4
+S4    An asynchronous reset assertion reaches the crossing        high      Both resets are synchronized for assertion and release  bench runs ``reset_core``, ``reset_axi``;     partly   
       source registers inside their setup window and the other              and every register is reset synchronously.              sign-off check ``crossings``
       domain samples them untimed.
-S5    An error event in the cycle after a core reset is lost,     medium    The receiver's reference follows the toggle only while  bench run ``reset_core``                      STATUS_S5
+S5    An error event in the cycle after a core reset is lost,     medium    The receiver's reference follows the toggle only while  bench run ``reset_core``                      passed   
       because the receiver copies the toggle without an event               a domain is in reset and compares from the first
       in that cycle.                                                        cycle after.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
+
+The second review's cases were taken into the specification before any of
+them was run. R9 has passed at global routing (run 03) and waits for
+detailed routing. R10 has passed at placement (-0.272 ns against -0.41 ns,
+run 03) and waits for the loop slack report on the routed netlist. S4 has
+passed in the bench and waits for the crossings check on the final
+netlist.
+
+3 Later Findings
+================
+
+Work on the design found the cases below.
+
+====  ==========================================================  ========  ======================================================  ============================================  ========
+No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
+====  ==========================================================  ========  ======================================================  ============================================  ========
+L1    At four lanes the first placement held 49,455 cells         high      LANES = 2 and a corrected planned size of about         specification section 9, run 03               passed
+      against the planned 32,000.                                           35,300 placed cells.
+L2    LANES = 3 would split an extrinsic word (codes 2i, 2i+1)    low       LANES = 3 is not offered.                               specification section 9                       passed
+      between two groups.
+L3    dec_ext_last was unknown in the first cycle of reset,       low       dec_ext_last is gated by the decoder interface's reset  four-state reset simulation (make              passed
+      one edge before its register cleared.                                 copy, as dec_ext_valid is.                              reset-xcheck)
+L4    After global routing the filter's divider step and its      medium    The noise value is captured in the filter, and the      global route of the next run                  open
+      noise product missed the period by 2.1 ns.                            divider and multiplies are split into shorter stages.
+====  ==========================================================  ========  ======================================================  ============================================  ========
+

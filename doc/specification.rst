@@ -525,3 +525,45 @@ counted. The ITER register allows up to eight passes, and a slot that runs
 more than the slot time allows delays the slots after it. The per-group rate of 48 cycles and the
 latency of section 3.5 are unchanged.
 
+
+10 Verification
+===============
+
+The reference model (model/jd_model.py) implements section 2 and writes the
+cases in tests/cases. The self-checking testbench drives the ports as the
+interface describes and checks every extrinsic word bit-exact against the
+case's expected words, every dec_ext_last and the AXI4-Lite protocol. Its
+runs are listed below.
+
+===============  ==================================================================
+Run              Content
+===============  ==================================================================
+workload         four slots back to back under three configurations, ready high,
+                 prints ``FIGURE cycles_per_group`` and ``FIGURE apr_to_ext_cycles``
+stalls           dec_ext_ready low at every offset of a group, gaps on the inputs
+commit           commits during a build and during a pass, refused staging writes
+errors_stream    early and late last on the tap and symbol streams
+errors_apr       early and late last on the a-priori stream, final set included
+reset_core       rst_n alone in mid-traffic, pending commit, event after the reset
+reset_axi        aresetn alone during commits and slot starts
+reset_sweep      each reset at 12 successive clk offsets of a commit and an error
+reset_min        minimum-length resets alone and together from random state
+axi              register map, strobes, errors, same-cycle read and write
+p8               eight passes of one slot
+===============  ==================================================================
+
+The project's own checks cover what the sign-off command does not judge.
+
+=========================  =====================================================
+Check                      Content
+=========================  =====================================================
+``make check-floorplan``   utilization over the L, notch, pin edges, macro
+                           orientation and halos, layers, scan chains, density
+``make check-loops``       each accumulator's feedback passes no other register
+``make loop-slack``        worst setup slack on the accumulator loops
+``make reset-xcheck``      no control output unknown after reset, four-state
+=========================  =====================================================
+
+Each check has a target that runs it on a damaged input and expects it to
+fail. The design is one flat level, so flat timing across a hierarchy does
+not apply.
