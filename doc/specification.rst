@@ -197,7 +197,7 @@ Module                   Instance               Function                        
 ``jd_pass_seq``          ``u_seq``              slots, passes, groups, neighbours, addressing   2,500    2,008
 ``jd_soft_mapper``       ``u_mapper``           LLR pair to mean and variance                   400      240
 ``jd_cancel_lane``       ``g_lane[i].u_lane``   product, residual and power accumulators        3,000    3,935
-``jd_filter``            ``u_filter``           reciprocal and extrinsic LLRs, a word at once   3,000    4,275
+``jd_filter``            ``u_filter``           reciprocal and extrinsic LLRs, a word at once   3,000    4,538
 ``jd_dec_if``            ``u_dec``              a-priori stream, extrinsic FIFO                 1,200    606
 ``jd_axi_regs``          ``u_regs``             AXI4-Lite register file (aclk)                  1,400    848
 ``jd_sram_512x64``       ``u_sram_*``           macro wrapper, output register                  64       67
@@ -255,7 +255,10 @@ at a time (6 cycles), and the gain ``r * q`` is built from the quotient
 digits as they come out, so no gain multiplier is needed. One noise
 multiplier serves both symbols of a word, the divider of the odd symbol runs
 one cycle behind that of the even one, and one LLR multiplier takes the four
-components in turn. The two symbols of a word therefore finish together.
+components in turn. The noise value is captured by the filter when the
+lane results arrive, the noise product and the LLR product are spread over
+two and three stages, and each quotient step subtracts in two halves. The
+two symbols of a word therefore finish together.
 Words enter an output FIFO that is three groups deep (3 words with two
 lanes), counting the output register. A group is issued only when it holds credits for all of its
 words. The credits are taken at issue and returned as words leave the FIFO,
@@ -296,10 +299,10 @@ SRAM read and output register                        2
 field and broadcast registers                        1
 product (2 stages) aligned to the power term         3
 accumulate                                           1
-filter: noise product, denominator, 6 quotient       15
-cycles, LLR products and clamps
+filter: noise product (2), denominator and load,     18
+6 quotient cycles, gain, LLR product (3)
 FIFO write and output register                       2
-total                                                72
+total                                                75
 ===================================================  ======
 
 The builder writes a slot's three blocks within 41,472 cycles (half a slot)

@@ -154,6 +154,13 @@ if {[lindex $macro_box(llr) 0] - [lindex $macro_box(tap) 2] < 2 * $halo} { error
 # narrower than 60 um, which the grid cannot reach, are dropped.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 60
 
+# The global placer ignores missing rows, so each halo is also a placement
+# blockage. Cells left there had to be legalized up to 450 um away.
+foreach role [array names macro_box] {
+    lassign $macro_box($role) x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+}
+
 # The die is an L, and the notch is blocked as well, so that no later step
 # puts a cell, a wire or fill there.
 set notch [list $die_notch_x $die_notch_y $die_right $die_top]

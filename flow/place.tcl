@@ -20,6 +20,11 @@ file mkdir $output
 # Global placement
 # ------------------------------------------------------------------------------
 
+# The placer can leave cells in halos and in slivers that lost their rows,
+# so legalization may move a cell up to 500 um across and 200 um up or down.
+set legal_x 500
+set legal_y 200
+
 global_placement -timing_driven -routability_driven -skip_io -density 0.60
 
 # ------------------------------------------------------------------------------
@@ -48,13 +53,13 @@ repair_design
 # Detailed placement
 # ------------------------------------------------------------------------------
 
-detailed_placement
+detailed_placement -max_displacement [list $legal_x $legal_y]
 
 # A second pass catches the slew left on long SRAM input nets once the first
 # pass has split their fanout.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement [list $legal_x $legal_y]
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -65,7 +70,7 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -max_passes 10 -verbose
-detailed_placement
+detailed_placement -max_displacement [list $legal_x $legal_y]
 check_placement -verbose
 
 connect_supplies
