@@ -14,14 +14,16 @@ it reached. Setup figures are at slow_1p08V_125C in mode func with ideal
 clocks before the clock tree. A dash marks a figure that the stage does not
 give. Each run has a record of its own in this folder.
 
-====  ===================  ==========  =========  ==========  =========  ========  =====  ============  ======
-Run   Source               Stage       WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Cells         Area
-====  ===================  ==========  =========  ==========  =========  ========  =====  ============  ======
-01    fd1c135, 4 lanes     placement   -5.289     -640.7      --         --        --     49,455        0.665
-02    LANES = 2            grid        --         --          --         --        --     --            --
-03    87167fc, 2 lanes     placement   -0.272     -0.590      --         --        --     35,280        0.548
-03    87167fc, 2 lanes     glob. route -2.139     -68.99      --         0         --     35,280        0.548
-====  ===================  ==========  =========  ==========  =========  ========  =====  ============  ======
+====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
+Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Cells         Area
+====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
+01    fd1c135, 4 lanes     placement     -5.289     -640.7      --         --        --     49,455        0.665
+02    LANES = 2            grid          --         --          --         --        --     --            --
+03    87167fc, 2 lanes     placement     -0.272     -0.590      --         --        --     35,280        0.548
+03    87167fc, 2 lanes     global route  -2.139     -68.99      --         0         --     35,280        0.548
+04    233fd98, 2 lanes     placement     0.000      0.000       --         --        --     36,295        0.564
+04    233fd98, 2 lanes     global route  -2.398     -52.60      --         0         --     36,295        0.564
+====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 Cells are placed cells with tie cells and repair buffers, and area is the
 standard-cell area in mm\ :sup:`2` (0.665 for run 01 is the scan-replaced
