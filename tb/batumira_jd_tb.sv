@@ -800,6 +800,10 @@ module batumira_jd_tb;
         if (r_count > ar_count)
           fail("read response without a read");
       end
+      if (aw_count > b_count + 1 || w_count > b_count + 1)
+        fail("second write taken before the first one's response");
+      if (ar_count > r_count + 1)
+        fail("second read taken before the first one's data");
       b_pending    = s_axi_bvalid && !s_axi_bready;
       r_pending    = s_axi_rvalid && !s_axi_rready;
       bresp_before = s_axi_bresp;
@@ -1750,6 +1754,8 @@ module batumira_jd_tb;
     logic [1:0]  response;
     logic [3:0]  strobe;
     logic [31:0] byte_mask;
+    logic [31:0] held_value;
+    logic [31:0] next_value;
     int          same_cycle;
 
     watchdog_cycles = 20000;
@@ -1880,6 +1886,63 @@ module batumira_jd_tb;
     reg_write(STATUS, 32'h2);
     check_quiet_status();
     test_status_collision();
+
+    // next write data offered while a write waits for its address
+    held_value = $urandom & masks[3];
+    next_value = $urandom & masks[2];
+    @(posedge aclk);
+    #DRIVE;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata  = held_value;
+    s_axi_wstrb  = 4'hf;
+    do
+      @(posedge aclk);
+    while (!s_axi_wready);
+    #DRIVE;
+    s_axi_wdata = next_value;
+    repeat (3) begin
+      @(posedge aclk);
+      if (s_axi_wready)
+        fail("write data taken while the data of another write is held");
+    end
+    #DRIVE;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = NOISE;
+    s_axi_bready  = 1'b1;
+    do begin
+      @(posedge aclk);
+      if (s_axi_wready)
+        fail("write data taken while the data of another write is held");
+      if (s_axi_awready) begin
+        #DRIVE;
+        s_axi_awvalid = 1'b0;
+      end
+    end while (!s_axi_bvalid);
+    if (s_axi_bresp !== OKAY)
+      fail($sformatf("NOISE write with its data ahead answered %0d", s_axi_bresp));
+    do
+      @(posedge aclk);
+    while (!s_axi_wready);
+    #DRIVE;
+    s_axi_wvalid  = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = SCRAMBLE;
+    do
+      @(posedge aclk);
+    while (!s_axi_awready);
+    #DRIVE;
+    s_axi_awvalid = 1'b0;
+    do
+      @(posedge aclk);
+    while (!s_axi_bvalid);
+    if (s_axi_bresp !== OKAY)
+      fail($sformatf("SCRAMBLE write with its data ahead answered %0d", s_axi_bresp));
+    #DRIVE;
+    s_axi_bready = 1'b0;
+    model[3] = held_value;
+    model[2] = next_value;
+    reg_check(NOISE, model[3]);
+    reg_check(SCRAMBLE, model[2]);
 
     // a read and a write of one register in one cycle
     same_cycle = 0;
