@@ -570,3 +570,26 @@ Check                      Content
 Each check has a target that runs it on a damaged input and expects it to
 fail. The design is one flat level, so flat timing across a hierarchy does
 not apply.
+
+The sign-off mutants check passes its bars at commit a371979 (90% of all
+mutants and 85% in control logic, default seed) and leaves six survivors.
+No test of the ports can see five of them, for the reasons below. The
+sixth needs data that the cases do not give, and it stays a known weakness
+of the bench. The same run covers 99.7% of the RTL's lines and 98.3% of its
+branches.
+
+=========================================  ==================================================================
+Survivor                                   Reason it survives
+=========================================  ==================================================================
+u_filter.llr_level_2, bit 0 of a carry     changes the LLR product only below the rounding point unless the
+                                           low 16 bits sit at the boundary, which no case reaches (weakness)
+u_sram_llr A_REN held high                 adds a write-through read to a-priori writes, whose read data
+                                           no pass uses, because a pass never reads while the set arrives
+u_seq.filter_drain past zero               keeps the filter's clock gate open longer, which only costs power
+u_seq.bank_state, bank 1 not freed         nothing decodes the free and running states apart, and every way
+                                           out of them is the same
+u_seq.commit_guard never set               matters only if a second slot start met a commit within the 2 to
+                                           3 cycle acknowledge, while a build lasts 32,700 cycles
+g_lane[1] valid_pipe without reset         the 4-cycle minimum reset flushes the 3-stage pipe, and the first
+                                           term of a group reloads the accumulators
+=========================================  ==================================================================
