@@ -21,10 +21,16 @@ FLOORPLAN_ODB := $(BUILD_ROOT)/floorplan/floorplan.odb
 PDN_ODB       := $(BUILD_ROOT)/pdn/pdn.odb
 PLACE_ODB     := $(BUILD_ROOT)/place/place.odb
 GROUTE_ODB    := $(BUILD_ROOT)/groute/groute.odb
+CTS_ODB       := $(BUILD_ROOT)/cts/cts.odb
+ROUTE_ODB     := $(BUILD_ROOT)/route/route.odb
+FINAL_ODB     := $(BUILD_ROOT)/final/final.odb
+FINAL_GDS     := $(BUILD_ROOT)/final/final.gds
+FINAL_V       := $(BUILD_ROOT)/final/final.v
 
 .PHONY: all synth floorplan pdn place groute check-floorplan check-floorplan-broken \
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
-        loop-slack reset-xcheck reset-xcheck-broken
+        loop-slack reset-xcheck reset-xcheck-broken cts route final gds signoff \
+        signoff-checks
 
 all: place
 
@@ -56,6 +62,15 @@ $(STAMPS)/place.sha: $(PDN_ODB) flow/setup.tcl flow/scan.tcl flow/place.tcl cons
 	$(stamp)
 
 $(STAMPS)/groute.sha: $(PLACE_ODB) flow/setup.tcl flow/groute.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(STAMPS)/cts.sha: $(PLACE_ODB) flow/setup.tcl flow/cts.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(STAMPS)/route.sha: $(CTS_ODB) flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(STAMPS)/final.sha: $(ROUTE_ODB) flow/setup.tcl flow/finish.tcl flow/stream.py FORCE
 	$(stamp)
 
 FORCE:
@@ -91,6 +106,26 @@ $(PLACE_ODB): $(STAMPS)/place.sha
 	@if $(call unmatched,$(@D)/place.log) || [ -s $(@D)/unconstrained.rpt ]; then \
 	    cat $(@D)/unconstrained.rpt; mv $@ $(@D)/place.rejected.odb; exit 1; fi
 
+cts: $(CTS_ODB)
+$(CTS_ODB): $(STAMPS)/cts.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+
+route: $(ROUTE_ODB)
+$(ROUTE_ODB): $(STAMPS)/route.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+
+# The database, DEF and netlist come from one session and the GDS from
+# KLayout, so the GDS is made last and is the stage's target.
+final gds: $(FINAL_GDS)
+$(FINAL_GDS): $(STAMPS)/final.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
+	klayout -zz -r flow/stream.py -rd build_root=$(BUILD_ROOT) > $(@D)/stream.log 2>&1 \
+	    || (tail -20 $(@D)/stream.log; exit 1)
+$(FINAL_ODB) $(FINAL_V): $(FINAL_GDS)
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -112,12 +147,34 @@ early: $(PLACE_ODB)
 	$(SIGNOFF) --early $(PLACE_ODB)
 
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 
 # Every step runs, and any failure fails CI.
 ci:
 	$(MAKE) -k --no-print-directory signoff-ci place early check-floorplan check-floorplan-broken \
 	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_LOG := $(BUILD_ROOT)/signoff.log
+
+# From a clean checkout every stage is built first. The command and the
+# project's own checks then all run, even after a failure, and any failure
+# fails the target. The loop slack reads the command's slow-corner SPEF.
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory $(FINAL_GDS)
+	@status=0; \
+	$(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -40 $(SIGNOFF_LOG); \
+	spef=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
+	$(MAKE) -k --no-print-directory signoff-checks LOOP_NETLIST=$(FINAL_V) LOOP_SPEF=$$spef || status=1; \
+	exit $$status
+
+signoff-checks: check-floorplan check-loops check-loops-broken loop-slack reset-xcheck
 
 # ------------------------------------------------------------------------------
 # Pictures and cleaning
