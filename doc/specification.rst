@@ -428,22 +428,22 @@ The outline follows from the cell area ``A_cell`` and the macro area
 ``A_L = (A_cell + A_macro) / 0.53``, ``H = sqrt(A_L / (0.82 x 1.4))``,
 ``W = 1.4 H``
 
-With the scan-replaced cell area of section 9 (477,331 um\ :sup:`2`) the
+With the scan-replaced cell area of section 9 (492,301 um\ :sup:`2`) the
 floorplan script gives the outline below. It is not frozen yet and follows
 the netlist until RTL freeze.
 
 =====================================  ======================
 Figure                                 Value
 =====================================  ======================
-die bounding box                       2,288.16 x 1,632.96 um
-core bounding box                      2,278.08 x 1,625.40 um
-core area of the L                     3,032,320 um2
-notch of the die                       915.36 x 733.32 um
-utilization over the L                 53.02%
-channels for the MF and front end      146.6 um
+die bounding box                       2,298.72 x 1,640.52 um
+core bounding box                      2,289.12 x 1,632.96 um
+core area of the L                     3,060,145 um2
+notch of the die                       919.68 x 737.10 um
+utilization over the L                 53.03%
+channels for the MF and front end      150.4 um
 =====================================  ======================
 
-The channels between the MF SRAMs and their neighbours come out at 147 um
+The channels between the MF SRAMs and their neighbours come out at 150 um
 rather than the first plan's 200 um, because the outline shrank with
 two lanes.
 
@@ -504,20 +504,20 @@ the block is built with two lanes. ``LANES`` = 3 is not offered, because a
 group of three codes would split an extrinsic word between two groups.
 
 The sizes measured at ``LANES`` = 2 are given below, from the placement
-run recorded in the run table.
+run 04 of the run table (commit 233fd98).
 
 ===================================================  ============
 Figure                                               Value
 ===================================================  ============
-synthesized logic cells (without the 8 macros)       26,416
-placed cells (tie cells included)                    35,280
-tie cells among them                                 5,189
-standard-cell area after scan replacement            477,331 um2
-standard-cell area after placement                   547,579 um2
+synthesized logic cells (without the 8 macros)       27,164
+placed cells (tie cells included)                    36,295
+tie cells among them                                 5,348
+standard-cell area after scan replacement            492,301 um2
+standard-cell area after placement                   564,062 um2
 macro area                                           1,130,437 um2
 ===================================================  ============
 
-The planned size is corrected to about 35,300 placed cells. Every flip-flop
+The planned size is corrected to about 36,300 placed cells. Every flip-flop
 of the kit has a reset pin, and a flip-flop whose reset is synchronous has
 that pin tied high by a tie cell of its own, so about one placed cell in
 seven is a tie cell.
