@@ -30,7 +30,7 @@ FINAL_V       := $(BUILD_ROOT)/final/final.v
 .PHONY: all synth floorplan pdn place groute check-floorplan check-floorplan-broken \
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
         loop-slack reset-xcheck reset-xcheck-broken cts route final gds signoff \
-        signoff-checks
+        signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken
 
 all: place
 
@@ -152,7 +152,7 @@ signoff-ci:
 # Every step runs, and any failure fails CI.
 ci:
 	$(MAKE) -k --no-print-directory signoff-ci place early check-floorplan check-floorplan-broken \
-	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken
+	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -232,3 +232,46 @@ reset-xcheck-broken:
 	    > $(XCHECK)/broken/run.log; then \
 	    echo "reset_xcheck passed a bvalid without reset"; exit 1; fi
 	@grep 's_axi_bvalid unknown' $(XCHECK)/broken/run.log
+# ------------------------------------------------------------------------------
+# Scan shift and clock balance
+# ------------------------------------------------------------------------------
+
+SCAN_ODB          ?= $(PLACE_ODB)
+SCAN_REPORT       ?= $(BUILD_ROOT)/place/scan_chains.rpt
+SCAN              := $(BUILD_ROOT)/scan_shift
+BALANCE_ODB       ?= $(CTS_ODB)
+BALANCE_SPEF_SLOW ?=
+BALANCE_SPEF_FAST ?=
+BALANCE           := $(BUILD_ROOT)/clock_balance
+
+scan-shift: $(SCAN_ODB)
+	scripts/scan_shift.sh -o $(SCAN) -r $(SCAN_REPORT) $(SCAN_ODB)
+
+# The check must reject a netlist with the scan input of one chain 3 flop cut,
+# and a stitching report that gives chain 7 one flop too few.
+scan-shift-broken: $(SCAN_ODB)
+	@mkdir -p $(SCAN)/broken
+	SCAN_ODB=$(SCAN_ODB) SCAN_OUTPUT=$(SCAN)/broken SCAN_REPORT=$(SCAN_REPORT) \
+	    openroad -no_init -threads 1 -exit scripts/scan_netlist.tcl > $(SCAN)/broken/netlist.log 2>&1
+	sed '/ scan_chain3_200 (/,/;/s/\.SCD([^)]*)/.SCD()/' $(SCAN)/broken/scan.v > $(SCAN)/broken/cut.v
+	@if cmp -s $(SCAN)/broken/scan.v $(SCAN)/broken/cut.v; then echo "no scan input found to cut"; exit 1; fi
+	@if scripts/scan_shift.sh -o $(SCAN)/broken -r $(SCAN_REPORT) -n $(SCAN)/broken/cut.v $(SCAN_ODB) \
+	    > $(SCAN)/broken/cut.log; then echo "scan_shift passed a chain with a cut scan input"; exit 1; fi
+	@grep -m 3 '^scan_shift: chain 3 ' $(SCAN)/broken/cut.log
+	awk '$$1 == "chain" && $$2 == 7 { $$4 = $$4 - 1 } 1' $(SCAN_REPORT) > $(SCAN)/broken/short.rpt
+	@if scripts/scan_shift.sh -o $(SCAN)/broken/short -r $(SCAN)/broken/short.rpt $(SCAN_ODB) \
+	    > $(SCAN)/broken/short.log; then echo "scan_shift passed a chain 7 longer than reported"; exit 1; fi
+	@grep 'FAIL chain 7 has' $(SCAN)/broken/short.log
+
+clock-balance: $(BALANCE_ODB)
+	scripts/clock_balance.sh -o $(BALANCE) \
+	    $(if $(BALANCE_SPEF_SLOW),-s $(BALANCE_SPEF_SLOW) -f $(BALANCE_SPEF_FAST)) $(BALANCE_ODB)
+
+# The check must reject a copy with four buffers on the aclk root.
+clock-balance-broken: $(BALANCE_ODB)
+	@mkdir -p $(BALANCE)/broken
+	BALANCE_ODB=$(BALANCE_ODB) BALANCE_BROKEN=$(BALANCE)/broken/broken.odb \
+	    openroad -no_init -threads 1 -exit scripts/break_clock_balance.tcl > $(BALANCE)/broken/break.log 2>&1
+	@if scripts/clock_balance.sh -o $(BALANCE)/broken $(BALANCE)/broken/broken.odb \
+	    > $(BALANCE)/broken/run.log; then echo "clock_balance passed a delayed aclk root"; exit 1; fi
+	@grep 'clock_balance_ps\|FAILED' $(BALANCE)/broken/run.log

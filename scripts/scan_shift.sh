@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# ============================================================================
+# scan_shift.sh    Scan shift simulation of a placed or routed database
+# ============================================================================
+
+set -euo pipefail
+
+usage() {
+    echo "usage: scripts/scan_shift.sh [-o OUTPUT_DIR] [-r CHAIN_REPORT] [-n NETLIST] DATABASE" >&2
+    echo "  -n simulates NETLIST in place of the one written from DATABASE" >&2
+    exit 2
+}
+
+output=build/scan_shift
+report=""
+netlist=""
+while getopts "o:r:n:h" option; do
+    case $option in
+        o) output=$OPTARG ;;
+        r) report=$OPTARG ;;
+        n) netlist=$OPTARG ;;
+        *) usage ;;
+    esac
+done
+shift $((OPTIND - 1))
+[[ $# == 1 ]] || usage
+database=$1
+report=${report:-$(dirname "$database")/../place/scan_chains.rpt}
+
+# ----------------------------------------------------------------------------
+# Chains and netlist
+# ----------------------------------------------------------------------------
+
+mkdir -p "$output"
+status=0
+SCAN_ODB=$database SCAN_OUTPUT=$output SCAN_REPORT=$report \
+    openroad -no_init -threads 1 -exit scripts/scan_netlist.tcl > "$output/netlist.log" 2>&1 || status=$?
+grep '^scan_netlist' "$output/netlist.log" || true
+if [[ $status != 0 ]]; then
+    [[ -f $output/chains.rpt ]] && cat "$output/chains.rpt"
+    echo "scan_shift: FAILED, the chains in $database do not match $report"
+    exit 1
+fi
+cat "$output/chains.rpt"
+netlist=${netlist:-$output/scan.v}
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(
+    "$cells/sg13g2_stdcell.v"
+    "$cells/sg13g2_udp.v"
+    "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+
+# The cell models print a "sorry" for every ifnone path, and those lines are
+# dropped.
+rm -f "$output/scan_shift.vvp"
+status=0
+iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$output/scan_shift.vvp" \
+    tests/scan_shift_tb.sv "$netlist" "${models[@]}" > "$output/iverilog.log" 2>&1 || status=$?
+grep -v "sorry: ifnone" "$output/iverilog.log" > "$output/compile.log" || true
+if [[ $status != 0 || ! -s $output/scan_shift.vvp ]]; then
+    tail -20 "$output/compile.log"
+    echo "scan_shift: error: build failed, see $output/compile.log"
+    exit 2
+fi
+
+mapfile -t lengths < "$output/lengths.txt"
+vvp -n "$output/scan_shift.vvp" "${lengths[@]}" > "$output/simulation.log" 2>&1 || true
+grep -v "\$finish called" "$output/simulation.log" || true
+echo "log $output/simulation.log"
+
+if grep -q "^scan_shift: PASS" "$output/simulation.log"; then
+    exit 0
+fi
+echo "scan_shift: FAILED, a chain does not shift its scan_in to its scan_out"
+exit 1
