@@ -38,8 +38,7 @@ the full height of the block. They are the block's supply pins. The chip
 joins them where its own TopMetal2 straps cross them, and the block's
 static drop is stated from those crossings. The grid is designed for 2%
 drop per rail so that the chip's grid keeps a share of the 3% budget. The
-drop figures will be entered here from the first IR-drop run with the
-crossing pitch that the chip uses.
+drop has not been measured yet, because the block has not been routed.
 
 4 Clocks, Resets and Timing
 ===========================
