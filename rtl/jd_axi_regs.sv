@@ -106,6 +106,13 @@ module jd_axi_regs (
     assign s_axi_wready  = aresetn & ~w_full & ~bvalid;
     assign s_axi_bvalid  = aresetn & bvalid;
 
+    // Only OKAY and SLVERR are answered, so one register holds each response
+    logic b_slverr;
+    logic r_slverr;
+
+    assign s_axi_bresp   = b_slverr ? RESP_SLVERR : RESP_OKAY;
+    assign s_axi_rresp   = r_slverr ? RESP_SLVERR : RESP_OKAY;
+
     // Address and data are held until both have arrived, then the write takes
     // effect at the end of the following cycle.
     assign write_fire    = aw_full & w_full;
@@ -117,7 +124,7 @@ module jd_axi_regs (
             aw_full     <= 1'b0;
             w_full      <= 1'b0;
             bvalid      <= 1'b0;
-            s_axi_bresp <= RESP_OKAY;
+            b_slverr    <= 1'b0;
         end else begin
             if (s_axi_awvalid && s_axi_awready) begin
                 aw_full <= 1'b1;
@@ -131,7 +138,7 @@ module jd_axi_regs (
                 aw_full     <= 1'b0;
                 w_full      <= 1'b0;
                 bvalid      <= 1'b1;
-                s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+                b_slverr    <= write_error;
             end
 
             if (bvalid && s_axi_bready) begin
@@ -305,7 +312,7 @@ module jd_axi_regs (
             ar_full     <= 1'b0;
             rvalid      <= 1'b0;
             s_axi_rdata <= '0;
-            s_axi_rresp <= RESP_OKAY;
+            r_slverr    <= 1'b0;
         end else begin
             if (s_axi_arvalid && s_axi_arready) begin
                 ar_full <= 1'b1;
@@ -315,7 +322,7 @@ module jd_axi_regs (
                 ar_full     <= 1'b0;
                 rvalid      <= 1'b1;
                 s_axi_rdata <= read_value;
-                s_axi_rresp <= mapped(ar_word) ? RESP_OKAY : RESP_SLVERR;
+                r_slverr    <= ~mapped(ar_word);
             end
 
             if (rvalid && s_axi_rready) begin

@@ -35,17 +35,18 @@ sdc  = ["constraints/shift.sdc"]
 # Clocks and crossings
 # ------------------------------------------------------------------------------
 
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "aresetn"]
-modes  = ["func"]
-reason = "each reset is synchronized for assertion and release by two flip-flops of its own domain"
-
+# The shift entry leaves out the main mode, so it must come first
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "aresetn"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "each reset is synchronized for assertion and release by two flip-flops of its own domain"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -65,6 +66,16 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 what   = "unread_input"
 names  = ["s_axi_awprot", "s_axi_arprot"]
 reason = "AXI4-Lite protection attributes are accepted and not used; every access is allowed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are 32 bits wide, so address bits 1:0 are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is 0"
 
 # Port budgets that the specification leaves to the implementation
 [[timing.port]]

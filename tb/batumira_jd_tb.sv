@@ -401,6 +401,7 @@ module batumira_jd_tb;
   int          ext_word;
   int          passes_expected;
   int          passes_done;
+  // Extrinsic words are not judged until the first core reset has acted
   bit          ignore_ext;
   int          group_cycle;
   int          spacing_max;
@@ -2066,7 +2067,7 @@ module batumira_jd_tb;
     ext_word          = 0;
     passes_expected   = 0;
     passes_done       = 0;
-    ignore_ext        = 0;
+    ignore_ext        = 1;
     group_cycle       = 0;
     spacing_max       = 0;
     spacing_min       = 32'h7fffffff;
