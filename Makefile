@@ -30,7 +30,7 @@ FINAL_V       := $(BUILD_ROOT)/final/final.v
 .PHONY: all synth floorplan pdn place groute check-floorplan check-floorplan-broken \
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
         loop-slack reset-xcheck reset-xcheck-broken cts route final gds signoff \
-        signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken
+        signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken views
 
 all: place
 
@@ -127,6 +127,35 @@ $(FINAL_GDS): $(STAMPS)/final.sha
 $(FINAL_ODB) $(FINAL_V): $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := $(BUILD_ROOT)/views
+
+$(STAMPS)/views.sha: $(FINAL_ODB) $(FINAL_GDS) flow/setup.tcl flow/views.tcl flow/timing_model.tcl \
+        constraints/func.sdc FORCE
+	$(stamp)
+
+# The netlist, SPEF and SDC come from the session that writes the abstract,
+# which is written last and is the target.
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/views.tcl > $(@D)/views.log 2>&1 || (tail -20 $(@D)/views.log; exit 1)
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef: \
+        $(VIEWS)/$(DESIGN).lef
+
+# Each corner's model has a session of its own, with only that corner loaded.
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
+	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
+	    || (tail -20 $(@D)/timing_model_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -170,11 +199,15 @@ signoff:
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	tail -40 $(SIGNOFF_LOG); \
-	spef=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
-	$(MAKE) -k --no-print-directory signoff-checks LOOP_NETLIST=$(FINAL_V) LOOP_SPEF=$$spef || status=1; \
+	slow=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
+	fast=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \
+	$(MAKE) -k --no-print-directory signoff-checks LOOP_NETLIST=$(FINAL_V) LOOP_SPEF=$$slow \
+	    SCAN_ODB=$(FINAL_ODB) BALANCE_ODB=$(FINAL_ODB) BALANCE_SPEF_SLOW=$$slow BALANCE_SPEF_FAST=$$fast \
+	    || status=1; \
 	exit $$status
 
-signoff-checks: check-floorplan check-loops check-loops-broken loop-slack reset-xcheck
+signoff-checks: check-floorplan check-loops check-loops-broken loop-slack reset-xcheck \
+                scan-shift clock-balance
 
 # ------------------------------------------------------------------------------
 # Pictures and cleaning
