@@ -10,8 +10,9 @@ Batumira-JD Runs
 ===========
 
 Each run that decided something is listed below with the last stage that
-it reached. Setup figures are at slow_1p08V_125C in mode func with ideal
-clocks before the clock tree. A dash marks a figure that the stage does not
+it reached. Setup figures are at slow_1p08V_125C in mode func, with ideal
+clocks before the clock tree and extracted parasitics at sign-off. Hold is
+the worst over the slow and fast corners. A dash marks a figure that the stage does not
 give. Each run has a record of its own in this folder.
 
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
@@ -23,6 +24,8 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 03    87167fc, 2 lanes     global route  -2.139     -68.99      --         0         --     35,280        0.548
 04    233fd98, 2 lanes     placement     0.000      0.000       --         --        --     36,295        0.564
 04    233fd98, 2 lanes     global route  -2.398     -52.60      --         0         --     36,295        0.564
+05    233fd98, 2 lanes     clock tree    0.022      0.000       0.031      --        --     --            --
+05    233fd98, 2 lanes     sign-off      -0.486     -1.19       -0.019     0         0      38,134        0.616
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 Cells are placed cells with tie cells and repair buffers, and area is the
