@@ -44,11 +44,11 @@ R7    One 48-bit transfer per tap would need 1,024 words for a    high      One 
 R8    With the builder and sequencer above the correlation rows,  high      The builder and sequencer sit under the notch east of   first placement, per-region density           passed   
       the upper leg holds 81% before repair while the bottom                the c1 bank; the upper correlation row drops.
       strip is at 27%.
-R9    The upper leg reaches the lane field only through 40 um     medium    A gap of at least 120 um between the c0 and c1          global route of the first full pass           partly   
+R9    The upper leg reaches the lane field only through 40 um     medium    A gap of at least 120 um between the c0 and c1          global route of the first full pass           passed
       strips, about 290 nets against about 320 usable tracks.               columns.
-R10   A 12x6 multiply, round, saturate, add and saturate take     medium    Two product stages and three power stages; the          placed timing and the loop slack report       passed   0
+R10   A 12x6 multiply, round, saturate, add and saturate take     medium    Two product stages and three power stages; the          placed timing and the loop slack report       passed
       about 9 ns against about 7.5 ns available.                            accumulator loops stay one cycle.
-R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR-drop run of the first full pass            passed   1
+R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR-drop run of the first full pass            open
       would go to the block.                                                designed for 2%.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 
@@ -78,11 +78,13 @@ S5    An error event in the cycle after a core reset is lost,     medium    The 
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 
 The second review's cases were taken into the specification before any of
-them was run. R9 has passed at global routing (run 03) and waits for
-detailed routing. R10 has passed at placement (-0.272 ns against -0.41 ns,
-run 03) and waits for the loop slack report on the routed netlist. S4 has
-passed in the bench and waits for the crossings check on the final
-netlist.
+them was run. R9 passed at global routing (run 03) and in detailed routing
+with no violation (run 05). R10 passed at placement (0.000 ns against
+-0.41 ns, run 04), and the loop slack report on the routed netlist gives
++1.676 ns (run 05). R11 stays open, because the IR-drop run of run 05 fed
+the grid from every TopMetal1 strap rather than from the chip's TopMetal2
+crossings. S4 has passed in the bench and waits for the crossings check on
+the final netlist.
 
 3 Later Findings
 ================
@@ -98,7 +100,17 @@ L2    LANES = 3 would split an extrinsic word (codes 2i, 2i+1)    low       LANE
       between two groups.
 L3    dec_ext_last was unknown in the first cycle of reset,       low       dec_ext_last is gated by the decoder interface's reset  four-state reset simulation (make              passed
       one edge before its register cleared.                                 copy, as dec_ext_valid is.                              reset-xcheck)
-L4    After global routing the filter's divider step and its      medium    The noise value is captured in the filter, and the      global route of the next run                  open
+L4    After global routing the filter's divider step and its      medium    The noise value is captured in the filter, and the      run 05, no filter path among the worst        passed
       noise product missed the period by 2.1 ns.                            divider and multiplies are split into shorter stages.
+L5    After routing, a lane product register legalized 300 um     medium    Repairs at global route keep 30% slew and capacitance   whole sign-off run                            open
+      from its driver missed setup by 0.49 ns.                              margin; the placement of the register stays to fix.
+L6    Six register clock pins reach 324 ps of slew at the         medium    Stays to fix at clock tree synthesis.                   whole sign-off run, clocks                    open
+      typical corner against 150 ps.
+L7    aclk's mean insertion came out 108 ps after clk's.          medium    Each aclk delay buffer is legalized before the next     make clock-balance                            open
+                                                                            measurement.
+L8    From an all-ones start the bench judged an extrinsic word   low       The bench judges no extrinsic word before the first     sign-off check gatesim                        passed
+      before the first reset had acted.                                     core reset has acted.
+L9    The shift-mode reset crossing entry came after the main     low       The shift-mode entry comes first.                       sign-off check crossings                      partly
+      mode's and matched nothing.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 
