@@ -428,18 +428,18 @@ The outline follows from the cell area ``A_cell`` and the macro area
 ``A_L = (A_cell + A_macro) / 0.53``, ``H = sqrt(A_L / (0.82 x 1.4))``,
 ``W = 1.4 H``
 
-With the scan-replaced cell area of section 9 (492,301 um\ :sup:`2`) the
-floorplan script gives the outline below. It is not frozen yet and follows
-the netlist until RTL freeze.
+The RTL was frozen at commit b2a930b. Its scan-replaced netlist holds
+491,900 um\ :sup:`2` of cells, and the outline was frozen from that
+figure. It stays for later netlists.
 
 =====================================  ======================
 Figure                                 Value
 =====================================  ======================
-die bounding box                       2,298.72 x 1,640.52 um
-core bounding box                      2,289.12 x 1,632.96 um
-core area of the L                     3,060,145 um2
-notch of the die                       919.68 x 737.10 um
-utilization over the L                 53.03%
+die bounding box                       2,298.24 x 1,640.52 um
+core bounding box                      2,288.64 x 1,632.96 um
+core area of the L                     3,059,715 um2
+notch of the die                       919.20 x 737.10 um
+utilization over the L                 53.02%
 channels for the MF and front end      150.4 um
 =====================================  ======================
 

@@ -56,7 +56,10 @@ set margin_y     [expr {1 * $row_height}]
 # The core L is the die L shrunk by the margins, and its area carries the
 # cells and macros at the target utilization:
 #   (aspect H - 2 mx)(H - 2 my) - notch_width notch_height aspect H^2 = area
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline was frozen at RTL freeze from the scan-replaced cell area of
+# that netlist, so later netlists keep the same die.
+set frozen_cell_area 491900.17
+set l_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set a [expr {$aspect * (1.0 - $notch_width * $notch_height)}]
 set b [expr {-2.0 * ($margin_y * $aspect + $margin_x)}]
 set c [expr {4.0 * $margin_x * $margin_y - $l_area}]
