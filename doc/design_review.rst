@@ -69,7 +69,7 @@ S2    The set that the decoder returns after a slot's last pass   high      The 
 S3    After a late tap last, the surplus transfer is taken as     medium    Transfers after the count are taken and discarded up    bench run ``errors``                          passed   
       the first of the next slot, so every later slot pairs                 to the one with last, as part of the same slot.
       taps with the wrong symbols.
-S4    An asynchronous reset assertion reaches the crossing        high      Both resets are synchronized for assertion and release  bench runs ``reset_core``, ``reset_axi``;     partly   
+S4    An asynchronous reset assertion reaches the crossing        high      Both resets are synchronized for assertion and release  bench runs ``reset_core``, ``reset_axi``;     passed
       source registers inside their setup window and the other              and every register is reset synchronously.              sign-off check ``crossings``
       domain samples them untimed.
 S5    An error event in the cycle after a core reset is lost,     medium    The receiver's reference follows the toggle only while  bench run ``reset_core``                      passed   
@@ -83,8 +83,8 @@ with no violation (run 05). R10 passed at placement (0.000 ns against
 -0.41 ns, run 04), and the loop slack report on the routed netlist gives
 +1.676 ns (run 05). R11 stays open, because the IR-drop run of run 05 fed
 the grid from every TopMetal1 strap rather than from the chip's TopMetal2
-crossings. S4 has passed in the bench and waits for the crossings check on
-the final netlist.
+crossings. S4 has passed in the bench and in the crossings check on the final
+netlist (run 06).
 
 3 Later Findings
 ================
@@ -106,11 +106,11 @@ L5    After routing, a lane product register legalized 300 um     medium    Repa
       from its driver missed setup by 0.49 ns.                              margin; the placement of the register stays to fix.
 L6    Six register clock pins reach 324 ps of slew at the         medium    Stays to fix at clock tree synthesis.                   whole sign-off run, clocks                    open
       typical corner against 150 ps.
-L7    aclk's mean insertion came out 108 ps after clk's.          medium    Each aclk delay buffer is legalized before the next     make clock-balance                            open
+L7    aclk's mean insertion came out 108 ps after clk's.          medium    Each aclk delay buffer is legalized before the next     make clock-balance                            passed
                                                                             measurement.
 L8    From an all-ones start the bench judged an extrinsic word   low       The bench judges no extrinsic word before the first     sign-off check gatesim                        passed
       before the first reset had acted.                                     core reset has acted.
-L9    The shift-mode reset crossing entry came after the main     low       The shift-mode entry comes first.                       sign-off check crossings                      partly
+L9    The shift-mode reset crossing entry came after the main     low       The shift-mode entry comes first.                       sign-off check crossings                      passed
       mode's and matched nothing.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 

@@ -26,6 +26,7 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 04    233fd98, 2 lanes     global route  -2.398     -52.60      --         0         --     36,295        0.564
 05    233fd98, 2 lanes     clock tree    0.022      0.000       0.031      --        --     --            --
 05    233fd98, 2 lanes     sign-off      -0.486     -1.19       -0.019     0         0      38,134        0.616
+06    37890e3, frozen      sign-off      -0.797     -10.7       -0.143     0         0      38,565        0.624
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 Cells are placed cells with tie cells and repair buffers, and area is the

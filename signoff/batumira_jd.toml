@@ -35,13 +35,6 @@ sdc  = ["constraints/shift.sdc"]
 # Clocks and crossings
 # ------------------------------------------------------------------------------
 
-# The shift entry leaves out the main mode, so it must come first
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
