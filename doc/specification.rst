@@ -552,7 +552,8 @@ reset_axi        aresetn alone during commits and slot starts
 reset_sweep      each reset at 12 successive clk offsets of a commit and an error
 reset_min        minimum-length resets alone and together from random state
 axi              register map, strobes, errors, same-cycle read and write
-p8               eight passes of one slot
+p8               eight passes of one slot, then the single pass of case rnd, in which
+                 most LLR products lie one or two LSBs below their rounding point
 ===============  ==================================================================
 
 The project's own checks cover what the sign-off command does not judge.
@@ -571,18 +572,16 @@ Each check has a target that runs it on a damaged input and expects it to
 fail. The design is one flat level, so flat timing across a hierarchy does
 not apply.
 
-The sign-off mutants check passes its bars at commit a371979 (90% of all
-mutants and 85% in control logic, default seed) and leaves six survivors.
-No test of the ports can see five of them, for the reasons below. The
-sixth needs data that the cases do not give, and it stays a known weakness
-of the bench. The same run covers 99.7% of the RTL's lines and 98.3% of its
-branches.
+The sign-off mutants check passes its bars with 93.3% of all mutants and
+85% in control logic (default seed) and leaves five survivors. No test of
+the ports can see them, for the reasons below. A carry bit of the filter's
+LLR product, which shows only when the product sits at its rounding point,
+is caught by case rnd. The bench covers 99.7% of the RTL's lines and 98.3%
+of its branches.
 
 =========================================  ==================================================================
 Survivor                                   Reason it survives
 =========================================  ==================================================================
-u_filter.llr_level_2, bit 0 of a carry     changes the LLR product only below the rounding point unless the
-                                           low 16 bits sit at the boundary, which no case reaches (weakness)
 u_sram_llr A_REN held high                 adds a write-through read to a-priori writes, whose read data
                                            no pass uses, because a pass never reads while the set arrives
 u_seq.filter_drain past zero               keeps the filter's clock gate open longer, which only costs power

@@ -31,6 +31,9 @@ OWN_LLR_HIGH     = 31
 SAT_TAP_LOW      = 1792
 SAT_MF_LOW       = 7168
 SAT_LLRS         = (-32, 31)
+ROUND_OFFSETS    = (1, 2)   # LSB below the half point of the LLR rounding
+ROUND_LLR_LOW    = -32
+ROUND_LLR_HIGH   = 30
 
 # ----------------------------------------------------------------------------
 # Configurations
@@ -52,6 +55,7 @@ CASES = [
     Case("sat", "sat",      CODES_IDENTITY, 0xa5c3,   0x100, 2,      1300),
     Case("p1",  "workload", CODES_IDENTITY, 0x0000,   0x100, 1,      1400),
     Case("p8",  "workload", CODES_IDENTITY, 0xa5c3,   0x100, 8,      1500),
+    Case("rnd", "rnd",      CODES_IDENTITY, 0xa5c3,   0x150, 1,      1600),
 ]
 
 # ----------------------------------------------------------------------------
@@ -123,6 +127,58 @@ def saturating_mf(rng):
              for _ in range(jd.CODES)] for _ in range(jd.PERIODS)]
 
 # ----------------------------------------------------------------------------
+# Rounding point of the LLR
+# ----------------------------------------------------------------------------
+
+def llr_gain(pwr, rkk, noise):
+    """Gain g of one symbol (Batumira-JD Joint Detector, section 2.7)."""
+    r = max(rkk, 0)
+    denominator = jd.satu(pwr + jd.rnd(noise * r, jd.NOISE_SHIFT), jd.DENOMINATOR_BITS)
+    quotient = min(jd.QUOTIENT_MAX, jd.QUOTIENT_ONE // max(denominator, 1))
+    return jd.satu(jd.rnd(r * quotient, jd.GAIN_SHIFT), jd.GAIN_BITS)
+
+
+def below_rounding_point(gain):
+    """Residuals whose product with gain lies just below the LLR's half point."""
+    half = 1 << (jd.LLR_SHIFT - 1)
+    low_mask = (1 << jd.LLR_SHIFT) - 1
+    top = 1 << (jd.RESIDUAL_BITS - 1)
+    values = []
+    for acc in range(-top, top):
+        product = acc * gain
+        llr = jd.rnd(product, jd.LLR_SHIFT)
+
+        # An LLR of 31 would hide a result one too high behind the saturation
+        if half - (product & low_mask) in ROUND_OFFSETS and ROUND_LLR_LOW <= llr <= ROUND_LLR_HIGH:
+            values.append(acc)
+    return values
+
+
+def rounding_mf(blocks, mf, noise):
+    """MF symbols moved next to the LLR's rounding point wherever the gain allows it.
+
+    On the first pass every mean is zero, so the residual is the MF symbol
+    itself and the power does not depend on it.
+    """
+    states = jd.neighbour_states(None)
+    choices = {}
+    moved = []
+    for n in range(jd.PERIODS):
+        row = []
+        for k in range(jd.CODES):
+            _, _, pwr, rkk = jd.cancel_symbol(blocks, mf, states, n, k)
+            gain = llr_gain(pwr, rkk, noise)
+            if gain not in choices:
+                choices[gain] = below_rounding_point(gain)
+            values = choices[gain]
+            if values:
+                row.append((values[(n + k) % len(values)], values[(n + k + 1) % len(values)]))
+            else:
+                row.append(mf[n][k])
+        moved.append(row)
+    return moved
+
+# ----------------------------------------------------------------------------
 # Decoder replies
 # ----------------------------------------------------------------------------
 
@@ -168,6 +224,8 @@ def make_case(case):
 
     blocks = jd.build_blocks(taps, case.codes, case.scramble)
     mf = saturating_mf(rng) if case.kind == "sat" else matched_filter(blocks, symbols, rng)
+    if case.kind == "rnd":
+        mf = rounding_mf(blocks, mf, case.noise)
 
     # passes and decoder replies
     apriori_sets = []

@@ -18,7 +18,7 @@ module batumira_jd_tb;
   localparam int GROUP_WORDS  = LANES / 2;
   localparam int GROUP_CYCLES = 48;
   localparam int LATENCY_MAX  = 80;
-  localparam int CASES        = 8;
+  localparam int CASES        = 9;
 
   localparam int WL0 = 0;
   localparam int WL1 = 1;
@@ -28,6 +28,7 @@ module batumira_jd_tb;
   localparam int SAT = 5;
   localparam int P1  = 6;
   localparam int P8  = 7;
+  localparam int RND = 8;
 
   localparam logic [7:0] CTRL     = 8'h00;
   localparam logic [7:0] STATUS   = 8'h04;
@@ -185,7 +186,8 @@ module batumira_jd_tb;
       OWN:     return "own";
       SAT:     return "sat";
       P1:      return "p1";
-      default: return "p8";
+      P8:      return "p8";
+      default: return "rnd";
     endcase
   endfunction
 
@@ -1174,15 +1176,23 @@ module batumira_jd_tb;
     reg_check(SLOTS, 2);
   endtask
 
+  // Eight passes of p8, then the single pass of rnd, whose residuals put
+  // most LLR products one or two LSBs below their rounding point.
   task automatic test_p8();
     watchdog_cycles = 240000;
     reset_all();
     commit_case(P8);
     queue_slot(P8);
     expect_slot(P8);
+
+    wait_taps_read(1);
+    commit_case(RND);
+    queue_slot(RND);
+    expect_slot(RND);
+
     wait_done();
     check_quiet_status();
-    reg_check(SLOTS, 1);
+    reg_check(SLOTS, 2);
   endtask
 
   // Slot p1 runs under the reset configuration. Configuration C is committed
