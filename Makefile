@@ -30,7 +30,8 @@ FINAL_V       := $(BUILD_ROOT)/final/final.v
 .PHONY: all synth floorplan pdn place groute check-floorplan check-floorplan-broken \
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
         loop-slack reset-xcheck reset-xcheck-broken cts route final gds signoff \
-        signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken views
+        signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken views \
+        power-sources power-sources-broken
 
 all: place
 
@@ -181,7 +182,8 @@ signoff-ci:
 # Every step runs, and any failure fails CI.
 ci:
 	$(MAKE) -k --no-print-directory signoff-ci place early check-floorplan check-floorplan-broken \
-	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken
+	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
+	    power-sources power-sources-broken
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -207,7 +209,7 @@ signoff:
 	exit $$status
 
 signoff-checks: check-floorplan check-loops check-loops-broken loop-slack reset-xcheck \
-                scan-shift clock-balance
+                scan-shift clock-balance power-sources
 
 # ------------------------------------------------------------------------------
 # Pictures and cleaning
@@ -308,3 +310,34 @@ clock-balance-broken: $(BALANCE_ODB)
 	@if scripts/clock_balance.sh -o $(BALANCE)/broken $(BALANCE)/broken/broken.odb \
 	    > $(BALANCE)/broken/run.log; then echo "clock_balance passed a delayed aclk root"; exit 1; fi
 	@grep 'clock_balance_ps\|FAILED' $(BALANCE)/broken/run.log
+
+# ------------------------------------------------------------------------------
+# IR-drop feed points
+# ------------------------------------------------------------------------------
+
+POWER         := $(BUILD_ROOT)/power
+POWER_SOURCES := signoff/$(DESIGN).sources.toml
+
+# The committed feed points must match the grid of the pdn stage.
+power-sources: $(PDN_ODB)
+	@mkdir -p $(POWER)
+	POWER_ODB=$(PDN_ODB) POWER_SOURCES=$(POWER)/$(DESIGN).sources.toml \
+	    openroad -no_init -threads 1 -exit scripts/power_sources.tcl > $(POWER)/sources.log 2>&1 \
+	    || (tail -20 $(POWER)/sources.log; exit 1)
+	@if ! diff $(POWER_SOURCES) $(POWER)/$(DESIGN).sources.toml > $(POWER)/sources.diff; then \
+	    head -20 $(POWER)/sources.diff; echo "$(POWER_SOURCES) does not match the grid of $(PDN_ODB)"; exit 1; fi
+
+# The comparison must reject a grid copy without one VDD strap. The copy
+# keeps the name pdn.odb, so that only the points can differ.
+power-sources-broken: $(PDN_ODB)
+	@mkdir -p $(POWER)/broken
+	POWER_ODB=$(PDN_ODB) POWER_BROKEN=$(POWER)/broken/pdn.odb \
+	    openroad -no_init -threads 1 -exit scripts/break_power_sources.tcl > $(POWER)/broken/break.log 2>&1 \
+	    || (tail -20 $(POWER)/broken/break.log; exit 1)
+	POWER_ODB=$(POWER)/broken/pdn.odb POWER_SOURCES=$(POWER)/broken/$(DESIGN).sources.toml \
+	    openroad -no_init -threads 1 -exit scripts/power_sources.tcl > $(POWER)/broken/sources.log 2>&1 \
+	    || (tail -20 $(POWER)/broken/sources.log; exit 1)
+	@if diff $(POWER_SOURCES) $(POWER)/broken/$(DESIGN).sources.toml > $(POWER)/broken/sources.diff; then \
+	    echo "power-sources passed a grid without one VDD strap"; exit 1; fi
+	@grep 'removed the VDD' $(POWER)/broken/break.log
+	@grep -m 3 '^< ' $(POWER)/broken/sources.diff

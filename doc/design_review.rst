@@ -48,8 +48,9 @@ R9    The upper leg reaches the lane field only through 40 um     medium    A ga
       strips, about 290 nets against about 320 usable tracks.               columns.
 R10   A 12x6 multiply, round, saturate, add and saturate take     medium    Two product stages and three power stages; the          placed timing and the loop slack report       passed
       about 9 ns against about 7.5 ns available.                            accumulator loops stay one cycle.
-R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR-drop run of the first full pass            open
-      would go to the block.                                                designed for 2%.
+R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR drop on the run-06 layout with the         passed
+      would go to the block.                                                designed for 2%.                                        TopMetal2 crossing sources, 0.079% on VDD
+                                                                                                                                    and 0.060% on VSS
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 
 2 Second Review
@@ -81,9 +82,9 @@ The second review's cases were taken into the specification before any of
 them was run. R9 passed at global routing (run 03) and in detailed routing
 with no violation (run 05). R10 passed at placement (0.000 ns against
 -0.41 ns, run 04), and the loop slack report on the routed netlist gives
-+1.676 ns (run 05). R11 stays open, because the IR-drop run of run 05 fed
-the grid from every TopMetal1 strap rather than from the chip's TopMetal2
-crossings. S4 has passed in the bench and in the crossings check on the final
++1.676 ns (run 05). R11 passed on the run-06 layout once the grid was fed
+only at the chip's TopMetal2 crossings (0.079% on VDD and 0.060% on VSS).
+S4 has passed in the bench and in the crossings check on the final
 netlist (run 06).
 
 3 Later Findings

@@ -33,12 +33,55 @@ resets
 3 Supply
 ========
 
-VDD and VSS are TopMetal1 straps 6.0 um wide at a 75.6 um pitch that run
-the full height of the block. They are the block's supply pins. The chip
-joins them where its own TopMetal2 straps cross them, and the block's
-static drop is stated from those crossings. The grid is designed for 2%
-drop per rail so that the chip's grid keeps a share of the 3% budget. The
-drop has not been measured yet, because the block has not been routed.
+VDD and VSS are TopMetal1 straps 6.0 um wide that run upright over the
+full height of the block. The two nets alternate 37.8 um apart, so each
+net has a strap every 75.6 um. The twelve straps of each net below the
+notch end at y = 901.78 um. These straps are the block's supply pins, and
+the chip feeds them through vias where its own TopMetal2 straps of the same
+net cross them. The static drop is limited to 3% per rail from those
+crossings. The block's grid is designed for at most 2%, so that at least
+1% is left to the chip's grid.
+
+The block's figure assumes the chip grid below. Positions are measured
+from the lower-left corner of the block's die, for k = 0, 1, 2 and so on,
+and the chip's straps also pass over the notch, where the block has no
+metal.
+
+========================  ================================================
+Chip grid                 Value
+========================  ================================================
+layer, direction          TopMetal2, horizontal
+strap width               10 um
+VDD strap centres         y = 75.6 + k * 151.2 um
+VSS strap centres         y = 151.2 + k * 151.2 um
+pitch                     75.6 um between neighbours, 151.2 um per net
+========================  ================================================
+
+The chip must give at least this density of crossings, one of each net
+every 151.2 um along every block strap of that net, because the block's
+figure rests on it. A sparser chip grid needs the drop to be analysed
+again.
+
+For the analysis each net is held at its supply only at these crossings,
+one feed point per crossing at the centre of the block's strap on the
+centre line of the chip's strap. The points are taken from the grid of
+the pdn stage and kept with the sign-off configuration, and
+``make power-sources`` fails when they no longer match the grid. The drop
+was measured on the run-06 layout with the TopMetal2 crossing sources, at
+the workload's 49.1 mW at the typical corner (1.20 V). The crossings are
+ideal supplies there, so the chip's own drop is not included.
+
+==========  ==============  ===========  ==========  ========================================
+Net         Feed points     Drop (mV)    Drop (%)    Worst instance (x, y in um)
+==========  ==============  ===========  ==========  ========================================
+VDD         270             0.948        0.079       clkbuf_leaf_3_filter_clk (669.4, 726.3)
+VSS         240             0.722        0.060       clkbuf_leaf_76_filter_clk (672.2, 722.4)
+==========  ==============  ===========  ==========  ========================================
+
+Both rails are well inside the 2% design figure. With every strap fed
+over its whole length the same two instances were the worst, at 0.076%
+and 0.059%, so the drop is set by the rails and via stacks under the
+straps and hardly by the distance to the crossings.
 
 4 Clocks, Resets and Timing
 ===========================

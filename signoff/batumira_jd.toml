@@ -2,7 +2,7 @@
 # batumira_jd.toml    Sign-off configuration of the detector block
 # ------------------------------------------------------------------------------
 
-include = "signoff/batumira_jd.limits.toml"
+include = ["signoff/batumira_jd.limits.toml", "signoff/batumira_jd.sources.toml"]
 design  = "design.json"
 patience = 4
 
