@@ -23,13 +23,14 @@ PLACE_ODB     := $(BUILD_ROOT)/place/place.odb
 GROUTE_ODB    := $(BUILD_ROOT)/groute/groute.odb
 CTS_ODB       := $(BUILD_ROOT)/cts/cts.odb
 ROUTE_ODB     := $(BUILD_ROOT)/route/route.odb
+ECO_ODB       := $(BUILD_ROOT)/eco/eco.odb
 FINAL_ODB     := $(BUILD_ROOT)/final/final.odb
 FINAL_GDS     := $(BUILD_ROOT)/final/final.gds
 FINAL_V       := $(BUILD_ROOT)/final/final.v
 
 .PHONY: all synth floorplan pdn place groute check-floorplan check-floorplan-broken \
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
-        loop-slack reset-xcheck reset-xcheck-broken cts route final gds signoff \
+        loop-slack reset-xcheck reset-xcheck-broken cts route eco final gds signoff \
         signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken views \
         power-sources power-sources-broken
 
@@ -71,7 +72,10 @@ $(STAMPS)/cts.sha: $(PLACE_ODB) flow/setup.tcl flow/cts.tcl constraints/func.sdc
 $(STAMPS)/route.sha: $(CTS_ODB) flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
 	$(stamp)
 
-$(STAMPS)/final.sha: $(ROUTE_ODB) flow/setup.tcl flow/finish.tcl flow/stream.py FORCE
+$(STAMPS)/eco.sha: $(ROUTE_ODB) flow/setup.tcl flow/eco.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(STAMPS)/final.sha: $(ECO_ODB) flow/setup.tcl flow/finish.tcl flow/stream.py FORCE
 	$(stamp)
 
 FORCE:
@@ -116,6 +120,14 @@ route: $(ROUTE_ODB)
 $(ROUTE_ODB): $(STAMPS)/route.sha
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+
+# The routed block is extracted as at sign-off and repaired in place, in
+# two rounds of a session each.
+eco: $(ECO_ODB)
+$(ECO_ODB): $(STAMPS)/eco.sha
+	@mkdir -p $(@D)
+	ECO_ROUND=1 $(OPENROAD) flow/eco.tcl > $(@D)/eco_1.log 2>&1 || (tail -20 $(@D)/eco_1.log; exit 1)
+	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(@D)/eco_2.log 2>&1 || (tail -20 $(@D)/eco_2.log; exit 1)
 
 # The database, DEF and netlist come from one session and the GDS from
 # KLayout, so the GDS is made last and is the stage's target.
@@ -191,15 +203,18 @@ ci:
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_LOG := $(BUILD_ROOT)/signoff.log
+RECORD      ?= 0
 
 # From a clean checkout every stage is built first. The command and the
 # project's own checks then all run, even after a failure, and any failure
 # fails the target. The loop slack reads the command's slow-corner SPEF.
+# With RECORD=1 the command writes its figures to runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 	@status=0; \
-	$(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	$(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	tail -40 $(SIGNOFF_LOG); \
 	slow=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
 	fast=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \

@@ -103,15 +103,27 @@ L3    dec_ext_last was unknown in the first cycle of reset,       low       dec_
       one edge before its register cleared.                                 copy, as dec_ext_valid is.                              reset-xcheck)
 L4    After global routing the filter's divider step and its      medium    The noise value is captured in the filter, and the      run 05, no filter path among the worst        passed
       noise product missed the period by 2.1 ns.                            divider and multiplies are split into shorter stages.
-L5    After routing, a lane product register legalized 300 um     medium    Repairs at global route keep 30% slew and capacitance   whole sign-off run                            open
-      from its driver missed setup by 0.49 ns.                              margin; the placement of the register stays to fix.
-L6    Six register clock pins reach 324 ps of slew at the         medium    Stays to fix at clock tree synthesis.                   whole sign-off run, clocks                    open
-      typical corner against 150 ps.
+L5    After routing, a lane product register legalized 300 um     medium    Cells left in a halo are moved out on the side of       run 07, largest first legalization move       passed
+      from its driver missed setup by 0.49 ns.                              their pins before legalization, at placement and after  448 um before, 83 um after; the eco stage
+                                                                            the clock trees; the eco stage repairs what is left.    repairs the rest
+L6    Six register clock pins reach 324 ps of slew at the         medium    Tree buffers are moved out of halos and off the core's  sign-off check clocks, run 07                 open
+      typical corner against 150 ps.                                        top edge before legalization, and clock nets with more
+                                                                            than 8 loads or registers 250 um from their driver are
+                                                                            split.
 L7    aclk's mean insertion came out 108 ps after clk's.          medium    Each aclk delay buffer is legalized before the next     make clock-balance                            passed
                                                                             measurement.
 L8    From an all-ones start the bench judged an extrinsic word   low       The bench judges no extrinsic word before the first     sign-off check gatesim                        passed
       before the first reset had acted.                                     core reset has acted.
-L9    The shift-mode reset crossing entry came after the main     low       The shift-mode entry comes first.                       sign-off check crossings                      passed
-      mode's and matched nothing.
+L9    The shift-mode reset crossing entry matched nothing,        low       The entry was removed, since the command searches no    sign-off check crossings, 3 of 3 on the       passed
+      first after the main mode's entry and then alone.                     crossing in a mode that only shifts the chains.         run-06 layout
+L10   The SRAM clocks were tapped from upper tree nets up to      medium    Each SRAM clock pin has a branch of its own from a      clock_tree.rpt of the cts stage, run 07       passed
+      1,280 um from the pins, with leads of 0.23 to 0.98 ns.                root buffer at the clk port, with a repeater every
+                                                                            200 um and delay buffers to a lead of 0.5 ns.
+L11   The route stage read setup 0.35 ns better than sign-off,    high      The eco stage extracts as sign-off does and repairs     eco stage reports, whole sign-off run 07      open
+      and hold buffers stacked on a front-end input gave -0.797             slew, load, setup and hold on the routed block, in two
+      ns at sign-off.                                                       rounds of a session each.
+L12   The clock, reset and scan pins under the gap between the    low       The gap is 150 um, which leaves 70 um of rows between    floorplan check, run 07                       passed
+      correlation columns had no rows, so their buffers were                the halos.
+      legalized 280 um away.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 

@@ -374,11 +374,18 @@ COMMIT is set.
 Each reset is synchronized into its own domain for assertion and release
 (interface section 5), and every register is reset synchronously from the
 result. The clock gates are held open during reset so that the gated
-registers see the reset. The macros' clock pins are taken from the clk
-tree about 0.5 ns ahead of the registers, because the A_DIN hold time is up
-to 1.05 ns at the slow corner and the read path gains the same amount. The
-figure is set at clock tree synthesis from the measured hold and setup
-slack at both corners.
+registers see the reset.
+
+The macros clock 0.5 ns ahead of the mean register, because the A_DIN hold
+time is up to 1.05 ns at the slow corner and the read path gains the same
+amount. Each macro's clock pin is driven by a branch of its own from a root
+buffer at the clk port, which runs up the gap between the correlation
+columns and then along the macro's pin edge with a repeater every 200 um.
+Delay buffers ahead of the last repeater then bring the lead to within
+0.08 ns of 0.5 ns at the slow corner. The branches keep long wires off the
+register tree. After the trees are built, a clock net with more than 8
+loads has its loads split among new buffers, and so has a trunk net whose
+registers lie more than 250 um from its driver.
 
 6 Modes, Test and Constraints
 =============================
@@ -458,8 +465,10 @@ notch's vertical inner edge. The two MF SRAMs stack below the tap SRAM
 with channels of about 200 um for the front-end and MF read logic. The
 correlation banks form two rows (macros ``a`` at the bottom, ``b`` above)
 with the lane field of about 250 um between them, so both halves of either
-bank face the lanes. The c0 and c1 columns keep a gap of at least 120 um
-for the vertical routes between the upper leg and the lane field. The
+bank face the lanes. The c0 and c1 columns keep a gap of 150 um for the
+vertical routes between the upper leg and the lane field. It leaves 70 um
+of rows between the two halos, where the clock, reset and scan pins below
+the gap have their buffers. The
 builder, the sequencer, the filter and the output FIFO sit under the notch,
 east of the c1 bank, next to the extrinsic pins on the notch's horizontal
 inner edge.

@@ -23,17 +23,13 @@ proc clock_arrival {pin_name clock corner} {
     expr {[dict get $arrivals $clock $corner] * 1e9}
 }
 
-proc iterm_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
 # The SRAMs leave the tree while it is built, so that the builder neither
 # balances them against the registers nor puts them on a macro tree of their
-# own. They are tapped from the register tree once it stands.
+# own. They get branches of their own once it stands.
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -62,6 +58,12 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# The builder puts some tree buffers in a halo or above the core's top edge,
+# and the legalizer moved them up to 303 um, so they are moved out first as
+# in placement.
+move_out_of_blockages
+detailed_placement
 estimate_parasitics -placement
 
 set handle [open $output/clock_tree.rpt w]
@@ -69,6 +71,85 @@ foreach clock {clk aclk} {
     puts $handle [format "%-28s %8.3f ns slow %8.3f ns fast" "$clock tree insertion" \
         [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
+
+# ------------------------------------------------------------------------------
+# Clock net split
+# ------------------------------------------------------------------------------
+
+# The tree builder skips the upper levels over a compact group of sinks (the
+# register file's root drove 32 leaf buffers), and hangs a few registers on
+# trunk nets beyond a macro row from their driver. A net with more than 8
+# loads has all of them split, and a trunk only its registers more than
+# 250 um away. The loads are halved along the larger spread until each group
+# holds at most 8 within 150 um, and each group gets a buffer at its centre.
+set split_count 0
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc load_groups {loads} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 8 && [um [expr {$x_spread + $y_spread}]] <= 150} { return [list $loads] }
+    set sorted [lsort -integer -index [expr {$x_spread >= $y_spread ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]
+}
+
+proc split_clock_net {net} {
+    global split_count split_master
+    set block [ord::get_db_block]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set loads {}
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        lappend loads [list $iterm $x $y]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} continue
+        if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 250} { lappend far [list $iterm $x $y] }
+    }
+    if {[llength $loads] > 8} {
+        set moved $loads
+    } elseif {[llength $far]} {
+        set moved $far
+    } else {
+        return
+    }
+    foreach group [load_groups $moved] {
+        set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
+        set branch [odb::dbNet_create $block clock_split_net_$split_count]
+        $branch setSigType CLOCK
+        incr split_count
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign $load iterm load_x load_y
+            $iterm disconnect
+            $iterm connect $branch
+            incr x $load_x
+            incr y $load_y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[[$net getFirstOutput] getInst] getMaster]
+    if {[string match sg13g2_buf_* [$driver getName]] || [string match *lgcp* [$driver getName]]} {
+        lappend clock_nets $net
+    }
+}
+foreach net $clock_nets { split_clock_net $net }
+detailed_placement
+estimate_parasitics -placement
+puts $handle [format "%-28s %8d" "clock split buffers" $split_count]
 
 # ------------------------------------------------------------------------------
 # aclk balance
@@ -94,100 +175,116 @@ while {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] > 0.05} {
 puts $handle [format "%-28s %8d" "aclk delay buffers" $delay_count]
 
 # ------------------------------------------------------------------------------
-# SRAM clock taps
+# SRAM clock branches
 # ------------------------------------------------------------------------------
 
-# Nets of the ungated register tree, found from the clk port through buffers
-# only, with their parents, children and remaining fanout.
-set tree_parent {}
-set tree_children {}
-set tree_loads {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        set next [[$inst findITerm X] getNet]
-        if {$next eq "NULL"} continue
-        dict set tree_parent $next $net
-        dict lappend tree_children $net $next
-        lappend pending $next
-    }
-    dict set tree_loads $net $loads
+# Each SRAM gets a branch of its own from a root buffer at the clk port, so
+# that no tree net carries a long wire to a macro. A branch runs up the
+# channel between the c0 and c1 columns and then along the macro's pin edge,
+# with a repeater every 200 um. Delay buffers then go in ahead of the last
+# repeater until the SRAM clocks sram_clock_lead ahead of the mean register.
+# The read path (6.4 to 6.7 ns from A_CLK at the slow corner) gains that
+# lead, and A_DIN's hold of up to 1.05 ns needs it, while the address and
+# write data have time to spare.
+set sram_clock_lead 0.5
+set lead_window     0.08
+set repeater_pitch  200.0
+set branch_master   [[ord::get_db] findMaster sg13g2_buf_8]
+set delay_master    [[ord::get_db] findMaster sg13g2_buf_2]
+
+set clk_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y [expr {[$port_box yMax] + 20 * [$block getDbUnitsPerMicron]}]
+
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root]
+set sram_trunk [odb::dbNet_create $block sram_clock_trunk]
+$sram_trunk setSigType CLOCK
+[$sram_root findITerm A] connect $clk_net
+[$sram_root findITerm X] connect $sram_trunk
+$sram_root setLocation $root_x $root_y
+$sram_root setPlacementStatus PLACED
+
+# Middle of the channel between the c0 and c1 columns
+set c0_box [[$block findInst u_sram_c0a.u_macro] getBBox]
+set c1_box [[$block findInst u_sram_c1a.u_macro] getBBox]
+set channel_x [expr {([$c0_box xMax] + [$c1_box xMin]) / 2}]
+
+proc branch_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
 }
 
-proc driver_distance {net x y} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 1e9 }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-}
-
-proc tap_lead {sram} {
-    estimate_parasitics -placement
+proc sram_lead {sram} {
     expr {[mean_clock_arrival clk slow] - [clock_arrival [$sram getName]/A_CLK clk slow]}
 }
 
-# Each SRAM gets a buffer of its own at its clock pin, first driven from the
-# nearest tree net that arrives early enough, then moved up or down the tree
-# by measured lead. The SRAM clocks sram_clock_lead ahead of the mean register,
-# which the read path (6.4 to 6.7 ns from A_CLK at the slow corner) gains and
-# A_DIN's hold of up to 1.05 ns needs, while the address and write data have
-# time to spare.
-set sram_clock_lead 0.5
-set lead_window     0.1
-set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead - 0.15}]
-
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_branch {}
 foreach inst $srams {
     regexp {u_sram_([a-z0-9]+)} [$inst getName] -> role
     set clock_pin [$inst findITerm A_CLK]
     lassign [$clock_pin getAvgXY] - pin_x pin_y
+    set edge_y [expr {[$inst getOrient] eq "MX" ? $pin_y + 10000 : $pin_y - 10000}]
 
-    set best {}
-    dict for {net loads} $tree_loads {
-        if {$loads >= 8 || [$net getFirstOutput] eq "NULL"} continue
-        set arrival [clock_arrival [iterm_name [$net getFirstOutput]] clk slow]
-        if {$arrival eq "" || $arrival > $target} continue
-        set distance [driver_distance $net $pin_x $pin_y]
-        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    # Waypoints up the channel and along the pin edge
+    set points [list [list $root_x $root_y] [list $channel_x $root_y] [list $channel_x $edge_y] [list $pin_x $edge_y]]
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + [um [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]]}]
     }
-    if {![llength $best]} { error "no net of the clk tree arrives before [format %.3f $target] ns" }
-    set tap_net [lindex $best 1]
+    set repeaters [expr {max(1, int(ceil($length / $repeater_pitch)))}]
 
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$role]
-    set sram_net [odb::dbNet_create $block sram_clock_$role]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm X] connect $sram_net
-    $clock_pin connect $sram_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    dict incr tree_loads $tap_net
-
-    for {set step 0} {$step < 4} {incr step} {
-        set lead [tap_lead $inst]
-        set next ""
-        if {$lead < $sram_clock_lead - $lead_window && [dict exists $tree_parent $tap_net]} {
-            set next [dict get $tree_parent $tap_net]
-        } elseif {$lead > $sram_clock_lead + $lead_window && [dict exists $tree_children $tap_net]} {
-            set next [lindex [lsort -real -index 0 [lmap child [dict get $tree_children $tap_net] {
-                list [driver_distance $child $pin_x $pin_y] $child
-            }]] 0 1]
+    set net $sram_trunk
+    set walked 0.0
+    set step [expr {$length / $repeaters}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set goal [expr {$index * $step}]
+        set covered 0.0
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            set piece [um [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]]
+            if {$covered + $piece >= $goal || $to eq [lindex $points end]} {
+                set fraction [expr {$piece > 0 ? min(1.0, ($goal - $covered) / $piece) : 1.0}]
+                set x [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}]
+                set y [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]
+                break
+            }
+            set covered [expr {$covered + $piece}]
         }
-        if {$next eq "" || [dict get $tree_loads $next] >= 8} break
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $next
-        dict incr tree_loads $tap_net -1
-        dict incr tree_loads $next
-        set tap_net $next
+        set net [branch_buffer sram_clock_${role}_$index $branch_master $net $x $y]
     }
-    dict set sram_tap [$inst getName] [list [$tap_net getName] [driver_distance $tap_net $pin_x $pin_y]]
+    set last_net $net
+    $clock_pin connect $last_net
+    detailed_placement -incremental
+    estimate_parasitics -placement
+
+    # Delay buffers ahead of the last repeater
+    set last_repeater [[$last_net getFirstOutput] getInst]
+    set delays 0
+    while {[sram_lead $inst] > $sram_clock_lead + $lead_window} {
+        if {$delays == 40} { error "[$inst getName] still leads by [format %.3f [sram_lead $inst]] ns" }
+        set input_iterm [$last_repeater findITerm A]
+        set upstream [$input_iterm getNet]
+        lassign [$last_repeater getLocation] x y
+        $input_iterm disconnect
+        set delayed [branch_buffer sram_clock_${role}_delay_$delays $delay_master $upstream \
+            [expr {$x - 15000 * (($delays % 6) - 3)}] [expr {$y + ([$inst getOrient] eq "MX" ? 1 : -1) * 8000 * (1 + $delays / 6)}]]
+        $input_iterm connect $delayed
+        incr delays
+        detailed_placement -incremental
+        estimate_parasitics -placement
+    }
+    set lead [sram_lead $inst]
+    if {$lead < $sram_clock_lead - $lead_window} {
+        error "[$inst getName] leads by only [format %.3f $lead] ns after $repeaters repeaters"
+    }
+    dict set sram_branch [$inst getName] [list $repeaters $delays [format %.0f $length]]
 }
 
 detailed_placement
@@ -196,14 +293,14 @@ estimate_parasitics -placement
 set mean_slow [mean_clock_arrival clk slow]
 set mean_fast [mean_clock_arrival clk fast]
 puts $handle ""
-puts $handle [format "%-22s %-34s %8s %8s %8s" "SRAM" "tap net" "um" "lead" "lead"]
-puts $handle [format "%-22s %-34s %8s %8s %8s" "" "" "" "slow" "fast"]
+puts $handle [format "%-22s %8s %9s %7s %8s %8s" "SRAM" "branch" "repeaters" "delays" "lead" "lead"]
+puts $handle [format "%-22s %8s %9s %7s %8s %8s" "" "um" "" "" "slow" "fast"]
 foreach inst $srams {
     set name [$inst getName]
-    lassign [dict get $sram_tap $name] net distance
+    lassign [dict get $sram_branch $name] repeaters delays length
     set lead_slow [expr {$mean_slow - [clock_arrival $name/A_CLK clk slow]}]
     set lead_fast [expr {$mean_fast - [clock_arrival $name/A_CLK clk fast]}]
-    puts $handle [format "%-22s %-34s %8.0f %8.3f %8.3f" $name $net $distance $lead_slow $lead_fast]
+    puts $handle [format "%-22s %8s %9d %7d %8.3f %8.3f" $name $length $repeaters $delays $lead_slow $lead_fast]
 }
 close $handle
 

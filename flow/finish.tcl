@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-open_stage route
+open_stage eco
 connect_supplies
 check_supplies
 
@@ -36,4 +36,4 @@ close $handle
 # Netlist
 # ------------------------------------------------------------------------------
 
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $output/final.v
+write_verilog -remove_cells $fill_cells $output/final.v

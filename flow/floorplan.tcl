@@ -89,8 +89,11 @@ make_design_tracks
 # Macros
 # ------------------------------------------------------------------------------
 
+# The gap between the correlation columns leaves 70 um of rows between the
+# two halos, so the clock, reset and scan pins below it get their buffers
+# beside them and the vertical routes between the legs have room.
 set halo       40.0
-set column_gap 120.0
+set column_gap 150.0
 set lane_field 250.0
 
 foreach inst [$block getInsts] {

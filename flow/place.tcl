@@ -27,6 +27,13 @@ set legal_y 200
 
 global_placement -timing_driven -routability_driven -skip_io -density 0.60
 
+# The placer still leaves some cells over a macro or its halo, and so does
+# repair_design with the repeaters of nets that pass over the macros. Each
+# is moved out before legalization, which would otherwise take the nearest
+# free row, possibly on the macro's far side (a lane's product register went
+# 287 um north of its lane, behind u_sram_c0b).
+move_out_of_blockages
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
@@ -48,6 +55,7 @@ repair_tie_fanout -separation 5 [join $tie_low /]
 
 estimate_parasitics -placement
 repair_design
+move_out_of_blockages
 
 # ------------------------------------------------------------------------------
 # Detailed placement
@@ -59,6 +67,7 @@ detailed_placement -max_displacement [list $legal_x $legal_y]
 # pass has split their fanout.
 estimate_parasitics -placement
 repair_design
+move_out_of_blockages
 detailed_placement -max_displacement [list $legal_x $legal_y]
 
 # ------------------------------------------------------------------------------

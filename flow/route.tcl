@@ -12,23 +12,11 @@ set_dont_use $dont_use
 set output $build_root/route
 file mkdir $output
 
-set diode_cell   sg13g2_antennanp
-set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc incremental_legalize {report} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report
-}
-
-proc report_corner_slack {handle label} {
-    foreach {corner side} {slow max slow min fast min} {
-        set scene [sta::find_scene $corner]
-        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
-        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
-        set check [expr {$side eq "max" ? "setup" : "hold"}]
-        puts $handle [format "%-16s %-12s %8.3f ns  TNS %10.3f ns" $label "$check $corner" $worst $total]
-    }
 }
 
 # ------------------------------------------------------------------------------
@@ -102,19 +90,7 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
-# Diodes added here need room, so the fill is taken out around them and
-# put back, and the router then joins them.
-if {[check_antennas -report_file $output/antenna.rpt]} {
-    remove_fillers
-    repair_antennas $diode_cell -iterations 3
-    check_placement -verbose
-    filler_placement $fill_cells
-    connect_supplies
-    detailed_route \
-        -output_drc $output/route_drc.rpt \
-        -verbose 1
-}
-set antenna_violations [check_antennas -report_file $output/antenna.rpt]
+set antenna_violations [repair_routed_antennas $output]
 
 # ------------------------------------------------------------------------------
 # Outputs

@@ -52,6 +52,8 @@ set tie_low      {sg13g2_tielo L_LO}
 set driver_cell  sg13g2_buf_4
 set clock_gate   sg13g2_slgcp_1
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+set diode_cell   sg13g2_antennanp
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -98,9 +100,9 @@ proc set_design_rc {} {
     set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer 0.3
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {database ""}} {
     read_kit
-    read_db $::build_root/$stage/$stage.odb
+    read_db [expr {$database eq "" ? "$::build_root/$stage/$stage.odb" : $database}]
     set_thread_count $::threads
     set_design_rc
 }
@@ -108,6 +110,133 @@ proc open_stage {stage} {
 proc save_stage {stage} {
     file mkdir $::build_root/$stage
     write_db $::build_root/$stage/$stage.odb
+}
+
+# Placement blockages (the macro halos and the notch) as boxes in database
+# units. Boxes that overlap, as the halos of the back-to-back MF banks do,
+# are merged into one.
+proc placement_keepouts {} {
+    set keepouts {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set separate {}
+        foreach other $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            lassign $other u0 v0 u1 v1
+            if {$u0 < $x1 && $u1 > $x0 && $v0 < $y1 && $v1 > $y0} {
+                set keepout [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+            } else {
+                lappend separate $other
+            }
+        }
+        set keepouts [concat $separate [list $keepout]]
+    }
+    return $keepouts
+}
+
+proc overlaps_keepout {keepouts x y width height} {
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} { return $keepout }
+    }
+    return {}
+}
+
+# Mean place of the pins that share a net with the cell, nets of more than
+# 16 pins left out.
+proc neighbour_centre {inst} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 16} continue
+        foreach other $pins {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found other_x other_y
+            if {!$found} continue
+            incr x $other_x
+            incr y $other_y
+            incr count
+        }
+    }
+    if {!$count} { return {} }
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Ahead of legalization, every cell outside the core is brought inside it,
+# and every cell in a blockage is moved out on the side nearest its
+# neighbours' pins, where no other blockage lies.
+proc move_out_of_blockages {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set keepouts [placement_keepouts]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+        set keepout [overlaps_keepout $keepouts $inside_x $inside_y $width $height]
+        if {![llength $keepout]} {
+            if {$inside_x != $x || $inside_y != $y} {
+                $inst setLocation $inside_x $inside_y
+                incr moved
+            }
+            continue
+        }
+        lassign $keepout x0 y0 x1 y1
+        set target [neighbour_centre $inst]
+        if {![llength $target]} { set target [list $inside_x $inside_y] }
+        lassign $target target_x target_y
+        set clamped_x [expr {min(max($target_x, $x0), $x1 - $width)}]
+        set clamped_y [expr {min(max($target_y, $y0), $y1 - $height)}]
+        set best {}
+        foreach exit [list [list [expr {$x0 - $width}] $clamped_y] [list $x1 $clamped_y] \
+                           [list $clamped_x [expr {$y0 - $height}]] [list $clamped_x $y1]] {
+            lassign $exit exit_x exit_y
+            if {$exit_x < [$core xMin] || $exit_x + $width > [$core xMax]} continue
+            if {$exit_y < [$core yMin] || $exit_y + $height > [$core yMax]} continue
+            if {[llength [overlaps_keepout $keepouts $exit_x $exit_y $width $height]]} continue
+            set cost [expr {abs($exit_x - $target_x) + abs($exit_y - $target_y)}]
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $exit_x $exit_y] }
+        }
+        if {![llength $best]} continue
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+    }
+    puts "cells moved out of blockages: $moved"
+}
+
+# Worst and total slack of setup at the slow corner and hold at both.
+proc report_corner_slack {handle label} {
+    foreach {corner side} {slow max slow min fast min} {
+        set scene [sta::find_scene $corner]
+        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        puts $handle [format "%-16s %-12s %8.3f ns  TNS %10.3f ns" $label "$check $corner" $worst $total]
+    }
+}
+
+# Diodes added after detailed routing need room, so the fill is taken out
+# around them and put back, and the router then joins them. Returns the
+# violations that remain.
+proc repair_routed_antennas {output} {
+    if {[check_antennas -report_file $output/antenna.rpt]} {
+        remove_fillers
+        repair_antennas $::diode_cell -iterations 3
+        check_placement -verbose
+        filler_placement $::fill_cells
+        connect_supplies
+        detailed_route -output_drc $output/route_drc.rpt -verbose 1
+    }
+    check_antennas -report_file $output/antenna.rpt
 }
 
 # Supply pins of every cell and macro, standard cells first.
