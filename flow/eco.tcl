@@ -64,7 +64,8 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron
 # row. A cell's pin gets a buffer beside its net's driver that drives the
 # loads more than 150 um away, as a few lane registers sit across u_sram_c0b
 # from their logic. repair_design left both kinds, and the buffers are kept
-# from timing repair, which would take them out again.
+# from timing repair, which would take them out again, so the second round
+# leaves the first round's buffers as they are.
 proc buffer_far_pins {report round} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -77,6 +78,7 @@ proc buffer_far_pins {report round} {
         if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} continue
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
         if {$inst eq "NULL"} { error "no instance $name in the database" }
+        if {[$inst isDoNotTouch]} continue
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -91,7 +93,7 @@ proc buffer_far_pins {report round} {
         }
         lassign [$driver getAvgXY] - driver_x driver_y
         foreach load [$net getITerms] {
-            if {$load eq $driver} continue
+            if {$load eq $driver || [[$load getInst] isDoNotTouch]} continue
             lassign [$load getAvgXY] - x y
             if {[expr {abs($x - $driver_x) + abs($y - $driver_y)}] > 150 * $units} {
                 dict lappend groups [list [$net getName] [[$driver getInst] getName] driver 0] [list $load $driver_x $driver_y]
