@@ -48,9 +48,8 @@ R9    The upper leg reaches the lane field only through 40 um     medium    A ga
       strips, about 290 nets against about 320 usable tracks.               columns.
 R10   A 12x6 multiply, round, saturate, add and saturate take     medium    Two product stages and three power stages; the          placed timing and the loop slack report       passed
       about 9 ns against about 7.5 ns available.                            accumulator loops stay one cycle.
-R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR drop on the run-06 layout with the         passed
-      would go to the block.                                                designed for 2%.                                        TopMetal2 crossing sources, 0.079% on VDD
-                                                                                                                                    and 0.060% on VSS
+R11   Measured from the chip's TopMetal2 crossings, the whole 3%  medium    The limit stays 3% from those feed points; the grid is  IR drop fed at the TopMetal2 crossings,       passed
+      would go to the block.                                                designed for 2%.                                        0.098% on VDD and 0.100% on VSS (run 07)
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 
 2 Second Review
@@ -83,7 +82,8 @@ them was run. R9 passed at global routing (run 03) and in detailed routing
 with no violation (run 05). R10 passed at placement (0.000 ns against
 -0.41 ns, run 04), and the loop slack report on the routed netlist gives
 +1.676 ns (run 05). R11 passed on the run-06 layout once the grid was fed
-only at the chip's TopMetal2 crossings (0.079% on VDD and 0.060% on VSS).
+only at the chip's TopMetal2 crossings (0.079% on VDD and 0.060% on VSS),
+and run 07 gives 0.098% and 0.100%.
 S4 has passed in the bench and in the crossings check on the final
 netlist (run 06).
 
@@ -106,7 +106,7 @@ L4    After global routing the filter's divider step and its      medium    The 
 L5    After routing, a lane product register legalized 300 um     medium    Cells left in a halo are moved out on the side of       run 07, largest first legalization move       passed
       from its driver missed setup by 0.49 ns.                              their pins before legalization, at placement and after  448 um before, 83 um after; the eco stage
                                                                             the clock trees; the eco stage repairs what is left.    repairs the rest
-L6    Six register clock pins reach 324 ps of slew at the         medium    Tree buffers are moved out of halos and off the core's  sign-off check clocks, run 07                 open
+L6    Six register clock pins reach 324 ps of slew at the         medium    Tree buffers are moved out of halos and off the core's  sign-off check clocks, 104 ps (run 07)        passed
       typical corner against 150 ps.                                        top edge before legalization, and clock nets with more
                                                                             than 8 loads or registers 250 um from their driver are
                                                                             split.
@@ -119,11 +119,13 @@ L9    The shift-mode reset crossing entry matched nothing,        low       The 
 L10   The SRAM clocks were tapped from upper tree nets up to      medium    Each SRAM clock pin has a branch of its own from a      clock_tree.rpt of the cts stage, run 07       passed
       1,280 um from the pins, with leads of 0.23 to 0.98 ns.                root buffer at the clk port, with a repeater every
                                                                             200 um and delay buffers to a lead of 0.5 ns.
-L11   The route stage read setup 0.35 ns better than sign-off,    high      The eco stage extracts as sign-off does and repairs     eco stage reports, whole sign-off run 07      open
+L11   The route stage read setup 0.35 ns better than sign-off,    high      The eco stage extracts as sign-off does and repairs     run 07, -0.080 ns setup and -0.126 ns hold    open
       and hold buffers stacked on a front-end input gave -0.797             slew, load, setup and hold on the routed block, in two
       ns at sign-off.                                                       rounds of a session each.
 L12   The clock, reset and scan pins under the gap between the    low       The gap is 150 um, which leaves 70 um of rows between    floorplan check, run 07                       passed
       correlation columns had no rows, so their buffers were                the halos.
       legalized 280 um away.
+L13   After routing, aclk's mean insertion came out 148 ps        medium    Stays to fix: the balance is to be measured and set     make clock-balance, run 07                    open
+      before clk's at the slow corner, against 100 ps.                      again on the extracted block in the eco stage.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 

@@ -67,21 +67,22 @@ one feed point per crossing at the centre of the block's strap on the
 centre line of the chip's strap. The points are taken from the grid of
 the pdn stage and kept with the sign-off configuration, and
 ``make power-sources`` fails when they no longer match the grid. The drop
-was measured on the run-06 layout with the TopMetal2 crossing sources, at
-the workload's 49.1 mW at the typical corner (1.20 V). The crossings are
-ideal supplies there, so the chip's own drop is not included.
+was measured in run 07 at the workload's 50.5 mW at the typical corner
+(1.20 V). The crossings are ideal supplies there, so the chip's own drop
+is not included.
 
 ==========  ==============  ===========  ==========  ========================================
 Net         Feed points     Drop (mV)    Drop (%)    Worst instance (x, y in um)
 ==========  ==============  ===========  ==========  ========================================
-VDD         270             0.948        0.079       clkbuf_leaf_3_filter_clk (669.4, 726.3)
-VSS         240             0.722        0.060       clkbuf_leaf_76_filter_clk (672.2, 722.4)
+VDD         270             1.17         0.098       clkbuf_leaf_36_clk_regs (10.8, 1316.0)
+VSS         240             1.20         0.100       fanout6903 (1373.2, 918.3)
 ==========  ==============  ===========  ==========  ========================================
 
 Both rails are well inside the 2% design figure. With every strap fed
-over its whole length the same two instances were the worst, at 0.076%
-and 0.059%, so the drop is set by the rails and via stacks under the
-straps and hardly by the distance to the crossings.
+over its whole length, the run-06 layout dropped 0.076% and 0.059%, and
+fed at the crossings 0.079% and 0.060%, so the drop is set by the rails
+and via stacks under the straps and hardly by the distance to the
+crossings.
 
 4 Clocks, Resets and Timing
 ===========================

@@ -581,8 +581,9 @@ Each check has a target that runs it on a damaged input and expects it to
 fail. The design is one flat level, so flat timing across a hierarchy does
 not apply.
 
-The sign-off mutants check passes its bars with 93.3% of all mutants and
-85% in control logic (default seed) and leaves five survivors. No test of
+The sign-off mutants check passes its bars in run 07 (commit 488186c)
+with 93.3% of all mutants and 85% in control logic (default seed) and
+leaves five survivors. No test of
 the ports can see them, for the reasons below. A carry bit of the filter's
 LLR product, which shows only when the product sits at its rounding point,
 is caught by case rnd. The bench covers 99.7% of the RTL's lines and 98.3%

@@ -27,8 +27,13 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 05    233fd98, 2 lanes     clock tree    0.022      0.000       0.031      --        --     --            --
 05    233fd98, 2 lanes     sign-off      -0.486     -1.19       -0.019     0         0      38,134        0.616
 06    37890e3, frozen      sign-off      -0.797     -10.7       -0.143     0         0      38,565        0.624
+07    488186c, frozen      route         -0.862     -10.07      -0.337     0         0      --            --
+07    488186c, frozen      eco           -0.080     -0.101      +0.036     --        0      --            --
+07    488186c, frozen      sign-off      -0.080     -0.101      -0.126     0         0      38,985        0.633
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
-Cells are placed cells with tie cells and repair buffers, and area is the
+The route and eco rows of run 07 are the eco stage's own extraction,
+which follows the sign-off's. Cells are placed cells with tie cells and
+repair buffers, and area is the
 standard-cell area in mm\ :sup:`2` (0.665 for run 01 is the scan-replaced
 area at the floorplan).

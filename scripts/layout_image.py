@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout_image.py    Layout picture of the placed block
+# layout_image.py    Layout picture of the block from a DEF
 # ==============================================================================
 
 import re
@@ -27,7 +27,10 @@ macro_layer = picture.layer(3, 0)
 pin_layer = picture.layer(4, 0)
 
 block.shapes(outline_layer).insert(pya.Polygon([pya.Point(x, y) for x, y in outline]))
+# Fill cells are left out, so that the routed block shows its logic
 for master, x, y, orientation in placements:
+    if master.startswith("sg13g2_fill"):
+        continue
     width, height = sizes.get(master, (0.0, 0.0))
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
