@@ -17,6 +17,7 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron
 # The clock arrival at a pin, midway between early and late, as the port
 # budgets measure it.
 proc clock_arrival {pin_name clock corner} {
+    sta::worst_slack_cmd max
     set pin [get_pins $pin_name]
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $arrivals $clock $corner]} { return "" }
@@ -41,6 +42,33 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
     lappend srams $inst
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# A clock gate is a weak driver, and the placer leaves it by its enable
+# logic. In run 07 the filter's gate drove 500 um of wire to the root of its
+# tree, which made that branch 0.7 ns late after routing. Each gate goes to
+# the centre of its registers before the tree is built, so that it drives a
+# short net into the tree's first buffer.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate} continue
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        incr sinks
+    }
+    if {!$sinks} { error "clock gate [$inst getName] drives no register" }
+    $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+}
+move_out_of_blockages
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -181,14 +209,16 @@ puts $handle [format "%-28s %8d" "aclk delay buffers" $delay_count]
 # Each SRAM gets a branch of its own from a root buffer at the clk port, so
 # that no tree net carries a long wire to a macro. A branch runs up the
 # channel between the c0 and c1 columns and then along the macro's pin edge,
-# with a repeater every 200 um. Delay buffers then go in ahead of the last
-# repeater until the SRAM clocks sram_clock_lead ahead of the mean register.
-# The read path (6.4 to 6.7 ns from A_CLK at the slow corner) gains that
-# lead, and A_DIN's hold of up to 1.05 ns needs it, while the address and
-# write data have time to spare.
+# with a repeater every 400 um, which keeps its slew near 60 ps with the
+# extracted wire RC. Delay buffers then go in ahead of the last repeater
+# until the SRAM clocks sram_clock_lead ahead of its own registers. The read
+# path (6.4 to 6.7 ns from A_CLK at the slow corner) gains that lead, and
+# A_DIN's hold of up to 1.05 ns needs it, while the address and write data
+# have time to spare. With a repeater every 200 um, the LLR SRAM at the top
+# edge led the mapper's registers by only 0.38 ns.
 set sram_clock_lead 0.5
 set lead_window     0.08
-set repeater_pitch  200.0
+set repeater_pitch  400.0
 set branch_master   [[ord::get_db] findMaster sg13g2_buf_8]
 set delay_master    [[ord::get_db] findMaster sg13g2_buf_2]
 
@@ -222,11 +252,47 @@ proc branch_buffer {name master input x y} {
     return $output
 }
 
-proc sram_lead {sram} {
-    expr {[mean_clock_arrival clk slow] - [clock_arrival [$sram getName]/A_CLK clk slow]}
+# The lead is taken against the mean of the SRAM's own registers, the ones
+# that capture A_DOUT and those that drive its other pins directly, because
+# the read setup and the A_DIN hold depend on those alone.
+proc sram_registers {sram} {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set register [$other getInst]
+            if {$register eq $sram || ![[$register getMaster] isSequential]} continue
+            if {![expr {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]}]} continue
+            set pin [$register getName]/CLK
+            if {[clock_arrival $pin clk slow] ne ""} { lappend pins $pin }
+        }
+    }
+    lsort -unique $pins
+}
+
+proc register_mean {pins corner} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin clk $corner]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} { error "no clk arrival at any of [llength $pins] registers at the $corner corner" }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc sram_lead {sram {corner slow}} {
+    set pins [dict get $::sram_pins [$sram getName]]
+    expr {[register_mean $pins $corner] - [clock_arrival [$sram getName]/A_CLK clk $corner]}
 }
 
 set sram_branch {}
+set sram_pins {}
+foreach inst $srams {
+    set pins [sram_registers $inst]
+    if {![llength $pins]} { error "[$inst getName] has no register on its pins" }
+    dict set sram_pins [$inst getName] $pins
+}
 foreach inst $srams {
     regexp {u_sram_([a-z0-9]+)} [$inst getName] -> role
     set clock_pin [$inst findITerm A_CLK]
@@ -290,17 +356,14 @@ foreach inst $srams {
 detailed_placement
 estimate_parasitics -placement
 
-set mean_slow [mean_clock_arrival clk slow]
-set mean_fast [mean_clock_arrival clk fast]
 puts $handle ""
-puts $handle [format "%-22s %8s %9s %7s %8s %8s" "SRAM" "branch" "repeaters" "delays" "lead" "lead"]
-puts $handle [format "%-22s %8s %9s %7s %8s %8s" "" "um" "" "" "slow" "fast"]
+puts $handle [format "%-22s %8s %9s %7s %9s %8s %8s" "SRAM" "branch" "repeaters" "delays" "registers" "lead" "lead"]
+puts $handle [format "%-22s %8s %9s %7s %9s %8s %8s" "" "um" "" "" "" "slow" "fast"]
 foreach inst $srams {
     set name [$inst getName]
     lassign [dict get $sram_branch $name] repeaters delays length
-    set lead_slow [expr {$mean_slow - [clock_arrival $name/A_CLK clk slow]}]
-    set lead_fast [expr {$mean_fast - [clock_arrival $name/A_CLK clk fast]}]
-    puts $handle [format "%-22s %8s %9d %7d %8.3f %8.3f" $name $length $repeaters $delays $lead_slow $lead_fast]
+    puts $handle [format "%-22s %8s %9d %7d %9d %8.3f %8.3f" $name $length $repeaters $delays \
+        [llength [dict get $sram_pins $name]] [sram_lead $inst slow] [sram_lead $inst fast]]
 }
 close $handle
 

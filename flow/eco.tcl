@@ -4,40 +4,86 @@
 
 source flow/setup.tcl
 
-# The stage runs two rounds, each in a session of its own. The second round
-# takes what the first one's new wires left.
+# Each round is a session with one corner loaded, as at sign-off, and the
+# constraints are read after the extracted parasitics, so that the port
+# budgets take the register at the extracted mean clock arrival. Rounds at
+# the slow corner repair setup, slew, load and hold, rounds at the fast
+# corner hold only. A report session repairs nothing.
 set round  $::env(ECO_ROUND)
+set corner $::env(ECO_CORNER)
+set source_db $::env(ECO_SOURCE)
+set target_db [expr {$round eq "report" ? "" : $::env(ECO_TARGET)}]
 set output $build_root/eco
 file mkdir $output
-set source_db [expr {$round == 1 ? "$build_root/route/route.odb" : "$output/round_[expr {$round - 1}].odb"}]
-set target_db [expr {$round == 2 ? "$output/eco.odb" : "$output/round_$round.odb"}]
 
-open_stage eco $source_db
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_dont_use $dont_use
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $libs($corner) { read_liberty $lib }
+read_db $source_db
+set_thread_count $threads
+set_design_rc $corner
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------
 
-# The block is extracted as at sign-off, in a session of its own. The route
-# stage's nominal extraction read the slow corner's setup about 0.35 ns short.
-proc extract_corners {database output} {
-    set ::env(EXTRACT_ODB) $database
-    set ::env(EXTRACT_DIR) $output
-    file mkdir $output
-    exec openroad -no_init -threads 1 -exit flow/extract.tcl > $output/extract.log 2>@1
-    foreach corner {slow fast} { read_spef -corner $corner $output/$corner.spef }
+# Extraction rewrites wires, so it runs in a session of its own, once for
+# each database. The make target empties the folder first.
+set parasitics $output/[file rootname [file tail $source_db]]
+if {![file exists $parasitics/$corner.spef]} {
+    set ::env(EXTRACT_ODB) $source_db
+    set ::env(EXTRACT_DIR) $parasitics
+    exec openroad -no_init -threads 1 -exit flow/extract.tcl > $parasitics.extract.log 2>@1
+}
+read_spef $parasitics/$corner.spef
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+proc slack_line {handle label} {
+    if {$::corner eq "slow"} {
+        puts $handle [format "%-24s %-12s %8.3f ns  TNS %9.3f ns" $label "setup slow" \
+            [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+    }
+    puts $handle [format "%-24s %-12s %8.3f ns  TNS %9.3f ns" $label "hold $::corner" \
+        [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 }
 
-extract_corners $source_db $output/before_$round
-set handle [open $output/timing_$round.rpt w]
-report_corner_slack $handle "before round $round"
+proc electrical_misses {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set channel [open $report]
+    set count [llength [regexp -all -inline {VIOLATED} [read $channel]]]
+    close $channel
+    return $count
+}
+
+set name [expr {$round eq "report" ? "final_$corner" : "round_$round"}]
+set handle [open $output/$name.rpt w]
+puts $handle "[file tail $source_db], $corner corner, parasitics $parasitics/$corner.spef"
+slack_line $handle "before"
+set electrical [electrical_misses $output/electrical_$name.rpt]
+puts $handle [format "%-24s %-12s %8d" "before" "electrical" $electrical]
+foreach clock {clk aclk} {
+    set insertion($clock) [mean_clock_arrival $clock]
+    puts $handle [format "%-24s %-12s %8.3f ns" "before" "$clock mean" $insertion($clock)]
+}
 flush $handle
-set electrical_before $output/electrical_before_$round.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical_before
+
+# ------------------------------------------------------------------------------
+# Report session
+# ------------------------------------------------------------------------------
+
+if {$round eq "report"} {
+    close $handle
+    set paths $output/final_${corner}_paths.rpt
+    report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -group_path_count 20 \
+        -sort_by_slack -format end -digits 3 > $paths
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end -digits 3 >> $paths
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Procedures of a round
@@ -54,18 +100,13 @@ proc net_signature {net} {
     lsort $pins
 }
 
-proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
-
 # Pins left over a slew or load limit after routing get a buffer of their
 # own, one for every 8 pins of a net. An SRAM pin over the macros' 0.6 ns
 # slew or 64 fF load limit gets it just outside the halo on the pin's edge,
-# ahead of inputs and behind an output. The shared MF write data runs
-# around the stacked MF banks, and some read registers sit across a macro
-# row. A cell's pin gets a buffer beside its net's driver that drives the
-# loads more than 150 um away, as a few lane registers sit across u_sram_c0b
-# from their logic. repair_design left both kinds, and the buffers are kept
-# from timing repair, which would take them out again, so the second round
-# leaves the first round's buffers as they are.
+# ahead of inputs and behind an output. A cell's pin gets a buffer beside
+# its net's driver that drives the loads more than 150 um away. repair_design
+# left both kinds, and the buffers are kept from timing repair, which would
+# take them out again, so a later round leaves them as they are.
 proc buffer_far_pins {report round} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -140,22 +181,10 @@ proc buffer_far_pins {report round} {
     return $count
 }
 
-# Setup, hold, slew, load and fanout misses after a round
-proc violations {report} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set electrical [llength [regexp -all -inline {VIOLATED} [read [set channel [open $report]]]]]
-    close $channel
-    set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
-    set hold  [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) < 0}]
-    expr {$setup + $hold + $electrical}
-}
-
 # ------------------------------------------------------------------------------
 # Repair round
 # ------------------------------------------------------------------------------
 
-# The round repairs on the extracted block, legalizes only new and resized
-# cells, reroutes the nets whose pins changed and is extracted again.
 set before {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -167,12 +196,49 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 remove_fillers
 global_route -start_incremental
 
-set far_buffers [buffer_far_pins $electrical_before $round]
-repair_design -slew_margin 10 -cap_margin 10
-# The second round sizes and swaps only, because rebuffering there met
-# nets whose incremental global route had lost pins (RSZ-0074).
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose \
-    {*}[expr {$round > 1 ? "-skip_buffering" : ""}]
+# aclk balance
+# The tree step balances aclk against clk on placement estimates. The rest
+# is set here on the extracted block at the slow corner: a buffer of about
+# 0.13 ns is added behind the last aclk delay buffer, or one of those is
+# taken out, for each 0.13 ns that aclk's mean insertion is off clk's, once
+# it is more than 30 ps off.
+if {$corner eq "slow"} {
+    set step 0.13
+    set offset [expr {$insertion(aclk) - $insertion(clk)}]
+    set count [expr {int(round(abs($offset) / $step))}]
+    if {abs($offset) <= 0.03} { set count 0 }
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {[string match aclk_delay_* [$inst getName]]} { lappend delays [$inst getName] }
+    }
+    set delays [lsort -dictionary $delays]
+    if {$count && $offset < 0} {
+        set last [$block findInst [lindex $delays end]]
+        for {set index 0} {$index < $count} {incr index} {
+            set net [[$last findITerm X] getNet]
+            set location [lmap value [$last getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+                -buffer_name aclk_balance_${round}_$index -location $location
+            set last [$block findInst aclk_balance_${round}_$index]
+        }
+    } elseif {$count} {
+        if {$count > [llength $delays]} { error "aclk is [format %.3f $offset] ns late with [llength $delays] delay buffers" }
+        remove_buffers {*}[lrange $delays end-[expr {$count - 1}] end]
+    }
+    puts $handle [format "%-24s %-12s %8d" "round $round" "aclk buffers" [expr {$offset < 0 ? $count : -$count}]]
+
+    set far_buffers [buffer_far_pins $output/electrical_$name.rpt $round]
+    puts $handle [format "%-24s %-12s %8d" "round $round" "far buffers" $far_buffers]
+    # The margins cover the round's own rerouting, which left noise[9]_reg/Q
+    # 0.4 fF over its limit after a repair with 10% in run 07.
+    repair_design -slew_margin 20 -cap_margin 20
+
+    # After the first round, timing repair sizes and swaps only, because
+    # rebuffering met nets whose incremental global route had lost pins
+    # (RSZ-0074).
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose \
+        {*}[expr {$round > 1 ? "-skip_buffering" : ""}]
+}
 
 # Hold is repaired with the scan enable free, so that shift paths keep
 # their margin too.
@@ -180,10 +246,11 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+# Only new and resized cells are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    set inst_name [$inst getName]
+    if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -197,12 +264,13 @@ check_placement -verbose
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    set net_name [$net getName]
+    if {[dict exists $before $net_name] && [dict get $before $net_name] eq [net_signature $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr touched
 }
+puts $handle [format "%-24s %-12s %8d" "round $round" "nets rerouted" $touched]
 
 global_route -end_incremental -congestion_report_file $output/congestion_$round.rpt
 
@@ -211,22 +279,11 @@ check_placement -verbose
 connect_supplies
 check_supplies
 
-set_thread_count $threads
-detailed_route -output_drc $output/route_drc.rpt -verbose 1
-set antenna_violations [repair_routed_antennas $output]
+# A round with nothing to change leaves the wires as they are.
+if {$touched} {
+    detailed_route -output_drc $output/route_drc_$round.rpt -verbose 1
+}
+puts $handle [format "%-24s %-12s %8d" "round $round" "antennas" [repair_routed_antennas $output]]
+close $handle
 
 write_db $target_db
-extract_corners $target_db $output/after_$round
-puts $handle [format "%-29s %8d" "round $round far-pin buffers" $far_buffers]
-puts $handle [format "%-29s %8d" "round $round rerouted nets" $touched]
-report_corner_slack $handle "after round $round"
-puts $handle [format "%-29s %8d" "round $round antenna violations" $antenna_violations]
-puts $handle [format "%-29s %8d" "round $round misses left" [violations $output/electrical_$round.rpt]]
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-close $handle
-report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format end -digits 3 >> $output/timing_$round.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format end -digits 3 >> $output/timing_$round.rpt

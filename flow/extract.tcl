@@ -4,6 +4,8 @@
 
 # Extraction rewrites the wires that it reads and drops the router's patches,
 # so it runs in a session of its own and the caller reads the SPEF files.
+source flow/setup.tcl
+
 set database $::env(EXTRACT_ODB)
 set output   $::env(EXTRACT_DIR)
 file mkdir $output
@@ -17,7 +19,6 @@ read_db $database
 # The kit's OpenRCX rules and via resistances, with the capacitance taken 12%
 # high at the slow corner and 12% low at the fast one, as at sign-off.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set via_ohms  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 dict for {layer ohms} $via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 
 define_process_corner -ext_model_index 0 nominal
@@ -28,7 +29,7 @@ write_spef $output/nominal.spef
 # Corner copies
 # ------------------------------------------------------------------------------
 
-foreach {corner scale} {slow 1.12 fast 0.88} {
+dict for {corner scale} $corner_scale {
     set source [open $output/nominal.spef]
     set target [open $output/$corner.spef w]
     while {[gets $source line] >= 0} {

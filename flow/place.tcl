@@ -16,16 +16,53 @@ unset_case_analysis [get_ports scan_en]
 set output $build_root/place
 file mkdir $output
 
-# ------------------------------------------------------------------------------
-# Global placement
-# ------------------------------------------------------------------------------
-
 # The placer can leave cells in halos and in slivers that lost their rows,
 # so legalization may move a cell up to 500 um across and 200 um up or down.
 set legal_x 500
 set legal_y 200
 
+# ------------------------------------------------------------------------------
+# SRAM read registers
+# ------------------------------------------------------------------------------
+
+# A_DOUT comes 6.4 to 6.8 ns after A_CLK at the slow corner, so its register
+# must sit at the pin. Each read register is put in front of its pin, just
+# outside the halo on the side that the macro faces, in three staggered
+# rows, and held there while the global placer arranges the logic it feeds.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set halo  [expr {40 * $units}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set read_registers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set facing_up [expr {[$inst getOrient] eq "MX"}]
+    set index 0
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register eq $inst || ![[$register getMaster] isSequential]} continue
+            set stagger [expr {$index % 3}]
+            set y [expr {$facing_up ? [$box yMax] + $halo + $stagger * $row_height
+                                    : [$box yMin] - $halo - ($stagger + 1) * $row_height}]
+            $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+            $register setPlacementStatus FIRM
+            lappend read_registers $register
+            incr index
+        }
+    }
+}
+puts "SRAM read registers held at their pins: [llength $read_registers]"
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
 global_placement -timing_driven -routability_driven -skip_io -density 0.60
+foreach register $read_registers { $register setPlacementStatus PLACED }
 
 # The placer still leaves some cells over a macro or its halo, and so does
 # repair_design with the repeaters of nets that pass over the macros. Each
@@ -49,6 +86,24 @@ stitch_scan_chains $output/scan_chains.rpt
 buffer_ports -buffer_cell sg13g2_buf_4
 set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$test_net getName]] -buffer_name test_mode_buffer
+
+# The placer leaves a port buffer by the logic on its net, and a constant
+# output's buffer ended 1.3 mm from its port with a 2.8 ns slew that repair
+# passes over. Each port buffer is put at its port, so that the long wire
+# inside the block has a sized driver or load at its end.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+}
+move_out_of_blockages
 
 repair_tie_fanout -separation 5 [join $tie_high /]
 repair_tie_fanout -separation 5 [join $tie_low /]

@@ -63,6 +63,16 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set supply_layers    {Metal1 Metal4 Metal5 TopMetal1}
 
+# Edge of each port, as in the specification's port table
+proc expected_edge {name} {
+    switch -glob -- $name {
+        fe_*      { return left }
+        dec_apr_* { return notch_vertical }
+        dec_ext_* { return notch_horizontal }
+        default   { return bottom }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
@@ -94,8 +104,36 @@ proc make_design_tracks {} {
     make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 }
 
-proc set_design_rc {} {
-    source $::platform_dir/setRC.tcl
+# Wire resistance (ohm per um) and capacitance (fF per um, nominal) of each
+# signal layer, measured by scripts/layer_rc.tcl on the extracted layout of
+# run 07 with the kit's OpenRCX rules. The platform's estimate has 1.4 to 5.8
+# times this resistance and 2 ohm a via, so the tree step timed the clock
+# ports and long clock nets up to 0.3 ns slow. The capacitance is scaled for
+# each corner as at sign-off.
+set layer_ohms   {Metal2 0.432 Metal3 0.440 Metal4 0.437 Metal5 0.440}
+set layer_femto  {Metal2 0.136 Metal3 0.169 Metal4 0.149 Metal5 0.172}
+set signal_femto 0.158
+set clock_femto  0.152
+set wire_ohms    0.438
+set via_ohms     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_scale {slow 1.12 fast 0.88}
+
+# In a session with one corner loaded, name that corner.
+proc set_design_rc {{corner ""}} {
+    set corners [expr {$corner eq "" ? {slow fast} : [list $corner]}]
+    foreach name $corners {
+        set scale [dict get $::corner_scale $name]
+        set option [expr {$corner eq "" ? [list -corner $name] : {}}]
+        dict for {layer ohms} $::layer_ohms {
+            set_layer_rc -layer $layer -resistance [expr {$ohms * 1e-3}] \
+                -capacitance [expr {[dict get $::layer_femto $layer] * $scale * 1e-3}] {*}$option
+        }
+        foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+            set_layer_rc -via $via -resistance [expr {[dict get $::via_ohms $via] * 1e-3}] {*}$option
+        }
+        set_wire_rc -signal -resistance [expr {$::wire_ohms * 1e-3}] -capacitance [expr {$::signal_femto * $scale * 1e-3}] {*}$option
+        set_wire_rc -clock  -resistance [expr {$::wire_ohms * 1e-3}] -capacitance [expr {$::clock_femto * $scale * 1e-3}] {*}$option
+    }
     set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_signal_layer-$::max_signal_layer
     set_global_routing_layer_adjustment $::min_signal_layer-$::max_signal_layer 0.3
 }

@@ -34,7 +34,7 @@ read_sdc $func_sdc
 if {$spef ne ""} {
     read_spef $spef
 } else {
-    set_design_rc
+    set_design_rc $corner
     estimate_parasitics -placement
 }
 
