@@ -72,7 +72,7 @@ $(STAMPS)/cts.sha: $(PLACE_ODB) flow/setup.tcl flow/cts.tcl constraints/func.sdc
 $(STAMPS)/route.sha: $(CTS_ODB) flow/setup.tcl flow/route.tcl constraints/func.sdc FORCE
 	$(stamp)
 
-$(STAMPS)/eco.sha: $(ROUTE_ODB) flow/setup.tcl flow/eco.tcl constraints/func.sdc FORCE
+$(STAMPS)/eco.sha: $(ROUTE_ODB) flow/setup.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE
 	$(stamp)
 
 $(STAMPS)/final.sha: $(ECO_ODB) flow/setup.tcl flow/finish.tcl flow/stream.py FORCE
@@ -121,13 +121,24 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
-# The routed block is extracted as at sign-off and repaired in place, in
-# two rounds of a session each.
+# The routed block is extracted as at sign-off and repaired in rounds of a
+# session each, with one corner loaded, and then reported at each corner in
+# sessions of their own.
+ECO_ROUNDS := 1:slow 2:fast 3:slow
+
 eco: $(ECO_ODB)
 $(ECO_ODB): $(STAMPS)/eco.sha
+	rm -rf $(@D)
 	@mkdir -p $(@D)
-	ECO_ROUND=1 $(OPENROAD) flow/eco.tcl > $(@D)/eco_1.log 2>&1 || (tail -20 $(@D)/eco_1.log; exit 1)
-	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(@D)/eco_2.log 2>&1 || (tail -20 $(@D)/eco_2.log; exit 1)
+	@source=$(ROUTE_ODB); \
+	for step in $(ECO_ROUNDS) report:slow report:fast; do \
+	    round=$${step%%:*}; corner=$${step##*:}; log=$(@D)/eco_$${round}_$$corner.log; \
+	    echo "eco: round $$round at the $$corner corner"; \
+	    ECO_ROUND=$$round ECO_CORNER=$$corner ECO_SOURCE=$$source ECO_TARGET=$(@D)/round_$$round.odb \
+	        $(OPENROAD) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    [ $$round = report ] || source=$(@D)/round_$$round.odb; \
+	done; \
+	cp $$source $@
 
 # The database, DEF and netlist come from one session and the GDS from
 # KLayout, so the GDS is made last and is the stage's target.
@@ -143,22 +154,42 @@ $(FINAL_ODB) $(FINAL_V): $(FINAL_GDS)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS := $(BUILD_ROOT)/views
+VIEWS           := $(BUILD_ROOT)/views
+SIGNOFF_RESULTS ?= build/signoff/$(DESIGN)
 
-$(STAMPS)/views.sha: $(FINAL_ODB) $(FINAL_GDS) flow/setup.tcl flow/views.tcl flow/timing_model.tcl \
-        constraints/func.sdc FORCE
+.PHONY: read-views read-views-broken
+
+$(STAMPS)/extract.sha: $(FINAL_ODB) flow/setup.tcl flow/extract.tcl FORCE
 	$(stamp)
 
-# The netlist, SPEF and SDC come from the session that writes the abstract,
-# which is written last and is the target.
-$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
-	@mkdir -p $(@D)
+$(STAMPS)/views.sha: $(FINAL_ODB) flow/setup.tcl flow/views.tcl flow/timing_model.tcl \
+        constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+# The block is extracted as at sign-off, in a session of its own because
+# extraction rewrites the wires that it reads.
+$(VIEWS)/$(DESIGN)_slow.spef: $(STAMPS)/extract.sha
+	@mkdir -p $(VIEWS)/extract
+	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(VIEWS)/extract openroad -no_init -threads 1 -exit flow/extract.tcl \
+	    > $(VIEWS)/extract/extract.log 2>&1 || (tail -20 $(VIEWS)/extract/extract.log; exit 1)
+	mv $(VIEWS)/extract/fast.spef $(VIEWS)/$(DESIGN)_fast.spef
+	mv $(VIEWS)/extract/slow.spef $@
+	rm -f $(VIEWS)/extract/nominal.spef
+$(VIEWS)/$(DESIGN)_fast.spef: $(VIEWS)/$(DESIGN)_slow.spef
+
+# The netlist and the functional SDC come from the session that writes the
+# abstract, which is written last and is the target. The scan shift SDC is
+# resolved in a session of its own.
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha $(VIEWS)/$(DESIGN)_slow.spef
 	$(OPENROAD) flow/views.tcl > $(@D)/views.log 2>&1 || (tail -20 $(@D)/views.log; exit 1)
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef: \
-        $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN).lef
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha $(VIEWS)/$(DESIGN)_slow.spef
+	VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(@D)/views_shift.log 2>&1 \
+	    || (tail -20 $(@D)/views_shift.log; exit 1)
 
 # Each corner's model has a session of its own, with only that corner loaded.
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).lef
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
 	    || (tail -20 $(@D)/timing_model_$*.log; exit 1)
 
@@ -166,7 +197,35 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_shift.sdc
+
+READ_BACK := $(VIEWS)/read_back
+
+# The views are read as the chip reads them and set beside sign-off's
+# extraction and timing in SIGNOFF_RESULTS. The netlist is linked in a
+# session of its own, ahead of the macro read-back that reports.
+read-views: views
+	@mkdir -p $(READ_BACK)
+	READ_STEP=netlist $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/netlist.log 2>&1 \
+	    || (tail -20 $(READ_BACK)/netlist.log; exit 1)
+	SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/macro.log 2>&1 \
+	    || (tail -40 $(READ_BACK)/macro.log; exit 1)
+	@sed -n '/^Sample ports/,/^$$/p' $(VIEWS)/read_back.rpt
+	@tail -1 $(VIEWS)/read_back.rpt
+
+# The read-back must reject an abstract without the pin dec_apr_data[0].
+read-views-broken: views
+	@mkdir -p $(READ_BACK)/broken
+	sed '/^  PIN dec_apr_data\[0\]$$/,/^  END dec_apr_data\[0\]$$/d' $(VIEWS)/$(DESIGN).lef > $(READ_BACK)/broken/$(DESIGN).lef
+	@if cmp -s $(VIEWS)/$(DESIGN).lef $(READ_BACK)/broken/$(DESIGN).lef; then echo "no pin found to remove"; exit 1; fi
+	READ_STEP=netlist READ_BACK=$(READ_BACK)/broken $(OPENROAD) scripts/read_views.tcl \
+	    > $(READ_BACK)/broken/netlist.log 2>&1 || (tail -20 $(READ_BACK)/broken/netlist.log; exit 1)
+	@if READ_LEF=$(READ_BACK)/broken/$(DESIGN).lef READ_BACK=$(READ_BACK)/broken \
+	    READ_REPORT=$(READ_BACK)/broken/read_back.rpt SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) \
+	    $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/broken/macro.log 2>&1; then \
+	    echo "read_views passed an abstract without dec_apr_data[0]"; exit 1; fi
+	@grep 'FAIL Liberty slow has 263 signal pins, the LEF 262' $(READ_BACK)/broken/read_back.rpt
+	@grep -m 3 'FAIL' $(READ_BACK)/broken/read_back.rpt
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -184,6 +243,29 @@ check-floorplan-broken: $(PLACE_ODB)
 	    echo "check_floorplan passed a macro turned R90"; exit 1; fi
 	@grep -q 'is placed R90' $(BUILD_ROOT)/check/broken.rpt
 	@grep 'FAIL' $(BUILD_ROOT)/check/broken.rpt
+
+.PHONY: check-floorplan-final check-floorplan-final-broken
+
+# The routed block after tree, eco buffers and fill, held to the same rules
+check-floorplan-final: $(FINAL_ODB)
+	@mkdir -p $(BUILD_ROOT)/check
+	PLACED_ODB=$(FINAL_ODB) CHECK_REPORT=$(BUILD_ROOT)/check/floorplan_final.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a final copy with one logic cell moved into a macro
+# halo, and one with a macro moved up by a row.
+check-floorplan-final-broken: $(FINAL_ODB)
+	@mkdir -p $(BUILD_ROOT)/check
+	@for case in halo shift; do \
+	    BREAK_CASE=$$case BREAK_SOURCE=$(FINAL_ODB) BREAK_TARGET=$(BUILD_ROOT)/check/broken_$$case.odb \
+	        $(OPENROAD) scripts/break_floorplan.tcl > $(BUILD_ROOT)/check/break_$$case.log 2>&1 \
+	        || { tail -20 $(BUILD_ROOT)/check/break_$$case.log; exit 1; }; \
+	    if PLACED_ODB=$(BUILD_ROOT)/check/broken_$$case.odb CHECK_REPORT=$(BUILD_ROOT)/check/broken_$$case.rpt \
+	        $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_ROOT)/check/broken_$$case.log 2>&1; then \
+	        echo "check_floorplan passed the final copy damaged by $$case"; exit 1; fi; \
+	done
+	@grep 'FAIL  cell .* is in the halo of u_sram_' $(BUILD_ROOT)/check/broken_halo.rpt
+	@grep 'FAIL  macro u_sram_.* moved from' $(BUILD_ROOT)/check/broken_shift.rpt
+	@rm -f $(BUILD_ROOT)/check/broken_halo.odb $(BUILD_ROOT)/check/broken_shift.odb
 
 early: $(PLACE_ODB)
 	$(SIGNOFF) --early $(PLACE_ODB)
@@ -223,8 +305,8 @@ signoff:
 	    || status=1; \
 	exit $$status
 
-signoff-checks: check-floorplan check-loops check-loops-broken loop-slack reset-xcheck \
-                scan-shift clock-balance power-sources
+signoff-checks: check-floorplan check-floorplan-final check-floorplan-final-broken check-loops \
+                check-loops-broken loop-slack reset-xcheck scan-shift clock-balance power-sources
 
 # ------------------------------------------------------------------------------
 # Pictures and cleaning

@@ -103,3 +103,168 @@ Scan shift runs both clocks at 25 MHz in phase with scan_en and test_mode
 high. The eight chains run from scan_in[7:0] to scan_out[7:0]; chain 7 is
 clocked by aclk and the others by clk. The chain lengths are in the
 stitching report of the flow.
+
+6 Hand-off Views
+================
+
+``make views`` writes the views below from the final database of a run
+into the views folder of its build.
+
+=====================================  ==============================================
+File                                   Content
+=====================================  ==============================================
+batumira_jd.gds                        layout, top cell batumira_jd
+batumira_jd.lef                        abstract with the L outline, obstructions and
+                                       pins
+batumira_jd.v                          routed netlist without fill cells and supply
+                                       ports
+batumira_jd_slow.spef                  parasitics at slow_1p08V_125C
+batumira_jd_fast.spef                  parasitics at fast_1p32V_m40C
+batumira_jd_slow.lib                   timing model at slow_1p08V_125C
+batumira_jd_fast.lib                   timing model at fast_1p32V_m40C
+batumira_jd_func.sdc                   block constraints of the functional mode
+batumira_jd_shift.sdc                  block constraints of the scan shift mode
+=====================================  ==============================================
+
+The abstract is 2,298.24 x 1,640.52 um. Its OVERLAP layer states the L as
+two rectangles, and the obstructions on Metal1 to TopMetal1 cover the same
+two rectangles, so the notch (919.20 x 737.10 um at the upper right) is free
+on every layer and TopMetal2 is free over the whole block. The signal pins
+lie on Metal2 and Metal3 in run 07, and VDD and VSS are the TopMetal1 straps
+of section 3. The abstract carries no antenna data.
+
+The SDC files hold the block's constraints as the timer holds them after
+reading them on the routed block. Every port budget counts from the clock
+pin of one register, the one nearest the mean clock arrival at both corners
+(u_builder.tap_i_im[13]_reg for clk in run 07), so the files apply to the
+block's own netlist only. The chip times the interfaces with the Liberty
+models.
+
+6.1 Parasitics and Timing Models
+--------------------------------
+
+The SPEF files are the block's sign-off extraction. The routed database is
+extracted once with the kit's OpenRCX rules (IHP_rcx_patterns.rules) and
+the via resistances below. The result is written twice, with the
+capacitance unit scaled to 1.12 pF at the slow corner and 0.88 pF at the
+fast corner. Extraction runs in a session of its own, because it rewrites
+the wires that it reads. In run 07 both files equal the sign-off command's
+own extraction line for line, apart from the date.
+
+The via resistances are:
+
+==================  ==================
+Cut layer           Resistance (ohm)
+==================  ==================
+Cont                22.0
+Via1 to Via4        20.0
+TopVia1             4.0
+TopVia2             2.2
+==================  ==================
+
+Each Liberty model is written by OpenSTA's write_timing_model in a session
+that loads only that corner's cell and SRAM libraries and that corner's
+SPEF. The constraints are those of the functional mode without
+set_driving_cell, because the model would otherwise carry the driver's
+delay on every arc. An input has setup and hold times to clk or aclk, and
+an output has a clock-to-output delay against its load. The clock pins
+carry the tree's insertion delay as clock tree path arcs (clk 1.35 to
+2.46 ns at the slow corner and 0.63 to 1.08 ns at the fast corner, run 07).
+VDD and VSS are pg_pin groups. There is no model of the scan shift mode,
+and the models carry no power data. The area attribute is the sum of the
+placed instances with fill (2,416,034 um2 in run 07), not the outline.
+
+Note that write_timing_model leaves the 5% derates of the SDC out of the
+model. At dec_apr_data[0] at the slow corner the model's setup time is
+-0.018 ns, where the block's own derated analysis gives 0.122 ns (run 07).
+Section 7 shows what this costs at the sampled ports.
+
+7 Read-back
+===========
+
+``make read-views`` reads the views as the chip reads them, compares them
+with each other and with the frozen outline, and sets the models beside
+the sign-off command's results for the same layout. It writes
+views/read_back.rpt and fails on any missing file or mismatch.
+``make read-views-broken`` gives it an abstract without the pin
+dec_apr_data[0], and passes only if the read-back fails on it (263 signal
+pins in the Liberty models and the netlist against 262 in the LEF).
+
+The views are read as follows:
+
+- The LEF is read in OpenROAD after the kit's technology and cell LEF.
+- Both Liberty models are read in OpenSTA, each as its own corner with the
+  kit's cell library.
+- A wrapper netlist, generated from the LEF pins, holds batumira_jd as
+  instance u_block and is linked against the LEF and both models.
+- The block's netlist is linked with the kit's LEF, cell and SRAM views in
+  a session of its own, and both SDC files are read on it.
+- The SPEF files are compared with sign-off's extraction.
+- The GDS is opened in KLayout.
+
+The results for run 07 are:
+
+==========================================  ==========================================
+Check                                       Run 07
+==========================================  ==========================================
+LEF size                                    2,298.24 x 1,640.52 um
+LEF notch                                   919.20 x 737.10 um from (1,379.04, 903.42)
+LEF obstructions in the notch               0
+LEF signal pins on Metal2 to Metal5         263, each on its edge
+LEF pins by edge                            82 left, 27 and 27 notch, 127 bottom
+LEF supply pins                             VDD and VSS, 30 TopMetal1 shapes each
+Liberty signal pins, slow and fast          263, names and directions as in the LEF
+Liberty supply pins                         VDD and VSS as pg_pin
+Netlist ports                               263, names and directions as in the LEF
+Netlist cells                               38,993 of 50 kinds, each modelled at both
+                                            corners
+SDC objects not found on the netlist        0 in func and shift
+Wrapper                                     linked, u_block with 265 pins
+SPEF against sign-off's extraction          equal, C_UNIT 1.12 and 0.88
+GDS top cell                                batumira_jd, the only top cell
+GDS bounding box                            (0, 0) to (2,298.24, 1,640.52) um
+GDS polygons in the notch                   0
+==========================================  ==========================================
+
+The wrapper's ports carry the budgets of the functional SDC, counted from
+the reference register's clock arrival that sign-off reports, taken 5%
+late for setup and 5% early for hold as sign-off takes it. Inputs are
+driven by sg13g2_buf_4 and outputs drive 20 fF. The table gives the
+model's figure (the setup or hold time of an input, or an output's
+arrival from the clock edge at the chip's clock pin), the slack that the
+model gives under the budget and the slack that sign-off reports for the
+same port, in ns from run 07.
+
+================  ======  ======  ==========  ==========  ==========
+Port              Check   Corner  Model       Slack       Sign-off
+================  ======  ======  ==========  ==========  ==========
+dec_apr_data[0]   setup   slow    -0.018      2.914       2.779
+dec_apr_data[0]   hold    slow    0.174       1.648       1.455
+dec_ext_data[0]   setup   slow    3.562       3.453       3.433
+dec_ext_data[0]   hold    slow    3.501       1.211       1.302
+s_axi_rdata[0]    setup   slow    3.352       6.453       6.443
+s_axi_rdata[0]    hold    slow    3.230       1.103       1.179
+dec_apr_data[0]   setup   fast    -0.164      4.243       4.167
+dec_apr_data[0]   hold    fast    0.222       0.543       0.482
+dec_ext_data[0]   setup   fast    1.550       4.313       4.334
+dec_ext_data[0]   hold    fast    1.528       0.511       0.522
+s_axi_rdata[0]    setup   fast    1.404       7.321       7.348
+s_axi_rdata[0]    hold    fast    1.359       0.426       0.432
+================  ======  ======  ==========  ==========  ==========
+
+At the outputs the models agree with sign-off within 0.03 ns for setup
+and are up to 0.09 ns pessimistic for hold. At the input the models are
+0.06 to 0.19 ns optimistic, mostly because they carry no derate, so the
+chip must keep that margin at the block's inputs. A difference above
+0.3 ns fails the read-back.
+
+The following are not checked by the read-back:
+
+- timing arcs of ports other than the three above, beyond their presence
+- scan shift timing at the chip, for which no model exists
+- the GDS against the LEF pins, and the layout rules, which sign-off checks
+- the SPEF read on the netlist at the chip
+- antenna data and power data, which the views do not carry
+
+The read-back needs the sign-off command's results of the same layout, so
+sign-off runs first on a new layout.

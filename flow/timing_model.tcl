@@ -4,7 +4,6 @@
 
 source flow/setup.tcl
 
-set stage  [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 set corner $::env(VIEW_CORNER)
 set output $build_root/views
 file mkdir $output
@@ -15,21 +14,14 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib $libs($corner) { read_liberty $lib }
-read_db $build_root/$stage/$stage.odb
+read_db $build_root/final/final.odb
 set_thread_count $threads
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
-set spef $output/${design}_$corner.spef
-if {[file exists $spef]} {
-    read_spef $spef
-} else {
-    puts "timing_model: no $spef, so the clock tree is timed on placement estimates"
-    set_design_rc
-    estimate_parasitics -placement
-}
+read_spef $output/${design}_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -53,3 +45,30 @@ read_sdc $model_sdc
 # ------------------------------------------------------------------------------
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $output/${design}_$corner.lib
+
+# write_timing_model lists the supply ports as signal inputs. They are
+# rewritten as pg_pin groups, as in the kit's SRAM models, so that the
+# model's signal pins are exactly those of the abstract and the netlist.
+set lib $output/${design}_$corner.lib
+set handle [open $lib]
+set text [read $handle]
+close $handle
+if {![regexp {\n(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> indent voltage]} { error "no nom_voltage in $lib" }
+
+set voltages {}
+foreach port [[ord::get_db_block] getBTerms] {
+    set type [$port getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set name [$port getName]
+    set level [expr {$type eq "POWER" ? $voltage : 0.0}]
+    append voltages "${indent}voltage_map ($name, $level);\n"
+    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    set pattern "\n(\\s*)pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set replacement "\n\\1pg_pin(\"$name\") {\n\\1  pg_type : $pg_type;\n\\1  voltage_name : $name;\n\\1}"
+    if {[regsub $pattern $text $replacement text] != 1} { error "supply port $name not found once in $lib" }
+}
+regsub {\n(\s*)nom_voltage[^\n]*\n} $text "&$voltages" text
+
+set handle [open $lib w]
+puts -nonewline $handle $text
+close $handle

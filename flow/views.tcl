@@ -1,16 +1,37 @@
 # ==============================================================================
-# views.tcl    Abstract, netlist, parasitics and constraints for hand-off
+# views.tcl    Abstract, netlist and constraints for hand-off
 # ==============================================================================
 
 source flow/setup.tcl
 
-set stage  [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set output $build_root/views
 file mkdir $output
 
-open_stage $stage
+open_stage final
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+foreach corner {slow fast} { read_spef -corner $corner $output/${design}_$corner.spef }
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The helper that the SDC sources is not part of the delivery, so the
+# constraints are written out as OpenSTA holds them, with every port budget
+# resolved to its reference register. The helper refuses a second budget on
+# a port, so each mode is resolved in a session of its own.
+set ::clock_tree_built 1
+read_sdc [file normalize constraints/$mode.sdc]
+write_sdc -no_timestamp -digits 4 $output/${design}_$mode.sdc
+
+# The netlist and the abstract come from the functional session only.
+if {$mode ne "func"} { exit }
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -23,40 +44,6 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical_only $output/$design.v
-
-# ------------------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------------------
-
-set routed_nets 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { incr routed_nets }
-}
-
-# The platform's rules hold a single process corner (DensityModel 0), so the
-# slow and fast SPEF carry the same extracted RC.
-if {$routed_nets} {
-    define_process_corner -ext_model_index 0 rcx
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $output/${design}_slow.spef
-    file copy -force $output/${design}_slow.spef $output/${design}_fast.spef
-    foreach corner {slow fast} { read_spef -corner $corner $output/${design}_$corner.spef }
-} else {
-    puts "views: $stage is not routed, so no SPEF is written and the clock tree is timed on placement estimates"
-    file delete $output/${design}_slow.spef $output/${design}_fast.spef
-    estimate_parasitics -placement
-}
-
-# ------------------------------------------------------------------------------
-# Constraints
-# ------------------------------------------------------------------------------
-
-# The helper that func.sdc sources is not part of the delivery, so the
-# constraints are written out as OpenSTA holds them, with every port budget
-# resolved to its reference register.
-set ::clock_tree_built 1
-read_sdc $func_sdc
-write_sdc -no_timestamp -digits 4 $output/$design.sdc
 
 # ------------------------------------------------------------------------------
 # Abstract

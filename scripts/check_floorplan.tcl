@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$build_root/floorplan/floorplan.odb"}]
-set placed_db    [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$build_root/place/place.odb"}]
+set checked_db   [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$build_root/place/place.odb"}]
 set report       [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_root/check/floorplan.rpt"}]
 
 set target_utilization 53.0
@@ -102,37 +102,79 @@ proc l_shape {points} {
 
 proc instance_areas {block} {
     set cells 0.0
+    set fill 0.0
     set macros 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-        if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getName] in $::fill_cells} {
+            set fill [expr {$fill + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
     }
-    list $cells $macros
+    list $cells $fill $macros
+}
+
+# Metal layer and box of every segment and via of a routed net, a via on
+# its upper layer
+set wire_paths       [odb::dbWirePathItr]
+set wire_path        [odb::dbWirePath]
+set wire_path_shape  [odb::dbWirePathShape]
+
+proc wire_shapes {wire} {
+    set shapes {}
+    $::wire_paths begin $wire
+    while {[$::wire_paths getNextPath $::wire_path]} {
+        while {[$::wire_paths getNextShape $::wire_path_shape]} {
+            set shape [$::wire_path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            lappend shapes [list $layer [box_um [$shape getBox]]]
+        }
+    }
+    return $shapes
 }
 
 # ------------------------------------------------------------------------------
-# Utilization at the floorplan
+# Floorplan reference
 # ------------------------------------------------------------------------------
 
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
 set block [[$floorplan getChip] getBlock]
 set core_area [polygon_area [polygon_points [$block getCoreAreaPolygon]]]
-lassign [instance_areas $block] cell_area macro_area
+lassign [instance_areas $block] cell_area - macro_area
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 note [format "utilization over the L at the floorplan  %6.2f %%  (cells %.0f um2, macros %.0f um2, core L %.0f um2)" \
     $utilization $cell_area $macro_area $core_area]
 if {abs($utilization - $target_utilization) > $utilization_margin} {
     fail [format "utilization %.2f %% is outside %.0f +- %.0f %%" $utilization $target_utilization $utilization_margin]
 }
+
+# Every later stage keeps the macros where the floorplan put them, and the
+# halos are the floorplan's macro boxes grown by the minimum halo.
+set reference {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    dict set reference [$inst getName] [list [$inst getLocation] [$inst getOrient] [grow [box_um [$inst getBBox]] $min_halo]]
+}
+if {![dict size $reference]} { fail "the floorplan has no macros" }
 odb::dbDatabase_destroy $floorplan
 
 # ------------------------------------------------------------------------------
-# Outline of the placed block
+# Outline of the checked block
 # ------------------------------------------------------------------------------
 
-read_db $placed_db
+note "checked database  [file normalize $checked_db]"
+read_db $checked_db
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
@@ -183,10 +225,9 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach box [$wire getGeometry] {
-            if {[overlaps [box_um $box] $notch]} { lappend intruders "wire of [$net getName]"; break }
-        }
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+        if {[overlaps [lindex $shape 1] $notch]} { lappend intruders "wire of [$net getName]"; break }
     }
 }
 note "objects in the notch  [llength $intruders]"
@@ -195,15 +236,6 @@ foreach intruder [lrange $intruders 0 9] { fail "in the notch: $intruder" }
 # ------------------------------------------------------------------------------
 # Pin edges
 # ------------------------------------------------------------------------------
-
-proc expected_edge {name} {
-    switch -glob -- $name {
-        fe_*      { return left }
-        dec_apr_* { return notch_vertical }
-        dec_ext_* { return notch_horizontal }
-        default   { return bottom }
-    }
-}
 
 proc on_edge {box edge} {
     lassign $box x1 y1 x2 y2
@@ -259,8 +291,38 @@ foreach inst $macros {
             fail "macros $name and [$other getName] are closer than $min_halo um"
         }
     }
+    if {![dict exists $reference $name]} {
+        fail "macro $name is not in the floorplan"
+    } else {
+        lassign [dict get $reference $name] location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            fail "macro $name moved from [lmap value $location { format %.2f [um $value] }] $orient to [lmap value [$inst getLocation] { format %.2f [um $value] }] [$inst getOrient]"
+        }
+    }
     note [format "macro %-28s %-3s %s" $name [$inst getOrient] [lmap value $box { format %.2f $value }]]
 }
+foreach name [dict keys $reference] {
+    if {[$block findInst $name] eq "NULL"} { fail "macro $name of the floorplan is missing" }
+}
+
+# ------------------------------------------------------------------------------
+# Halos
+# ------------------------------------------------------------------------------
+
+# Every standard cell counts, fill, tree and eco buffers included
+set halo_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [box_um [$inst getBBox]]
+    dict for {name fixed} $reference {
+        if {[overlaps $box [lindex $fixed 2]]} {
+            lappend halo_cells "cell [$inst getName] ([[$inst getMaster] getName]) is in the halo of $name"
+            break
+        }
+    }
+}
+note "standard cells in macro halos  [llength $halo_cells]"
+foreach text [lrange $halo_cells 0 9] { fail $text }
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -275,9 +337,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach box [$wire getGeometry] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_wires; break }
+    foreach shape [wire_shapes $wire] {
+        if {[[lindex $shape 0] getRoutingLevel] > $top_level} { incr high_wires; break }
     }
 }
 if {$high_wires} { fail "$high_wires signal nets have wires above $top_signal_layer" }
@@ -287,17 +348,29 @@ note "signal layers  $min_signal_layer to $max_signal_layer"
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Scan loads of a net, through any buffers that repair put on it.
+# Repair, hold fixing and the eco stage put plain buffers and delay cells
+# on the scan paths, so a chain is followed through every non-inverting
+# single-input cell of the kit.
+set scan_buffers {sg13g2_buf_* sg13g2_dlygate4sd*}
+
+proc buffer_output {inst} {
+    set master [[$inst getMaster] getName]
+    foreach pattern $::scan_buffers {
+        if {[string match $pattern $master]} { return [pin_net $inst X] }
+    }
+    return NULL
+}
+
 proc scan_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
+        set output [buffer_output $inst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend loads $inst
-        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend loads {*}[scan_loads [pin_net $inst X]]
+        } elseif {$output ne "NULL"} {
+            lappend loads {*}[scan_loads $output]
         }
     }
     return $loads
@@ -306,10 +379,9 @@ proc scan_loads {net} {
 proc reaches_port {net name} {
     if {$name in [net_ports $net]} { return 1 }
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            if {[reaches_port [pin_net $inst X] $name]} { return 1 }
-        }
+        if {![$iterm isInputSignal]} continue
+        set output [buffer_output [$iterm getInst]]
+        if {$output ne "NULL" && [reaches_port $output $name]} { return 1 }
     }
     return 0
 }
@@ -341,6 +413,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set missing [expr {[llength $flops] - [llength [lsort -unique $chained]]}]
 if {$missing} { fail "$missing scan flops are on no chain" }
+
+# ------------------------------------------------------------------------------
+# Utilization of the checked block
+# ------------------------------------------------------------------------------
+
+set core_area [polygon_area [polygon_points [$block getCoreAreaPolygon]]]
+lassign [instance_areas $block] cell_area fill_area macro_area
+note [format "utilization over the L as checked      %6.2f %%  (cells %.0f um2, macros %.0f um2, core L %.0f um2)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+note [format "utilization over the L with fill       %6.2f %%  (fill %.0f um2)" \
+    [expr {100.0 * ($cell_area + $fill_area + $macro_area) / $core_area}] $fill_area]
 
 # ------------------------------------------------------------------------------
 # Region density
@@ -381,7 +464,7 @@ foreach row [$block getRows] {
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getName] in $fill_cells} continue
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     set name [region [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
     set placed_area($name) [expr {$placed_area($name) + ($x2 - $x1) * ($y2 - $y1)}]
