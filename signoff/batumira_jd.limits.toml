@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000                      # twice the planned 32,000 placed cells
+cells = 64000                      # size-check ceiling: twice the planned 32,000 placed cells
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail
@@ -66,3 +66,10 @@ max    = 48
 [[goal]]
 figure = "bench_apr_to_ext_cycles"
 max    = 80
+
+# Outline frozen with the RTL: bounding box 2,298.24 x 1,640.52 um of the L
+# that 53% starting utilization gives (notch 919.20 x 737.10 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 3770300
+max    = 3770320
