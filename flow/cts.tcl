@@ -44,33 +44,6 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Clock gates
-# ------------------------------------------------------------------------------
-
-# A clock gate is a weak driver, and the placer leaves it by its enable
-# logic. In run 07 the filter's gate drove 500 um of wire to the root of its
-# tree, which made that branch 0.7 ns late after routing. Each gate goes to
-# the centre of its registers before the tree is built, so that it drives a
-# short net into the tree's first buffer.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate} continue
-    set x 0
-    set y 0
-    set sinks 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] - sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-        incr sinks
-    }
-    if {!$sinks} { error "clock gate [$inst getName] drives no register" }
-    $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
-}
-move_out_of_blockages
-detailed_placement
-
-# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -91,6 +64,23 @@ set_propagated_clock [all_clocks]
 # and the legalizer moved them up to 303 um, so they are moved out first as
 # in placement.
 move_out_of_blockages
+
+# The builder also moves each clock gate to the centre of its registers,
+# often over a macro, and the move out of a blockage then takes the gate
+# toward its enable logic. In run 07 and the first trials, the filter's gate
+# so drove 590 um of wire to the first buffer of its tree, and its port
+# registers were clocked 0.55 ns after the mean. Each gate is put beside
+# that first buffer, where a strong tree buffer drives the long wire.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate} continue
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm getInst
+    }]
+    if {[llength $loads] != 1} continue
+    lassign [[lindex $loads 0] getLocation] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+}
 detailed_placement
 estimate_parasitics -placement
 
