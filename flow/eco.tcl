@@ -219,7 +219,13 @@ if {$corner eq "slow"} {
             set location [lmap value [$last getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
             insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
                 -buffer_name aclk_balance_${round}_$index -location $location
-            set last [$block findInst aclk_balance_${round}_$index]
+
+            # insert_buffer appends a number to the name that it is given
+            set last NULL
+            foreach inst [$block getInsts] {
+                if {[string match aclk_balance_${round}_${index}* [$inst getName]]} { set last $inst }
+            }
+            if {$last eq "NULL"} { error "no aclk balance buffer aclk_balance_${round}_$index after insert_buffer" }
         }
     } elseif {$count} {
         if {$count > [llength $delays]} { error "aclk is [format %.3f $offset] ns late with [llength $delays] delay buffers" }
