@@ -119,13 +119,28 @@ L9    The shift-mode reset crossing entry matched nothing,        low       The 
 L10   The SRAM clocks were tapped from upper tree nets up to      medium    Each SRAM clock pin has a branch of its own from a      clock_tree.rpt of the cts stage, run 07       passed
       1,280 um from the pins, with leads of 0.23 to 0.98 ns.                root buffer at the clk port, with a repeater every
                                                                             200 um and delay buffers to a lead of 0.5 ns.
-L11   The route stage read setup 0.35 ns better than sign-off,    high      The eco stage extracts as sign-off does and repairs     run 07, -0.080 ns setup and -0.126 ns hold    open
-      and hold buffers stacked on a front-end input gave -0.797             slew, load, setup and hold on the routed block, in two
-      ns at sign-off.                                                       rounds of a session each.
+L11   The route stage read setup 0.35 ns better than sign-off,    high      The eco stage extracts as sign-off does and repairs     run 09, setup and hold met at both corners    passed
+      and hold buffers stacked on a front-end input gave -0.797             slew, load, setup and hold on the routed block, in      in both modes
+      ns at sign-off.                                                       rounds of one corner each.
 L12   The clock, reset and scan pins under the gap between the    low       The gap is 150 um, which leaves 70 um of rows between    floorplan check, run 07                       passed
       correlation columns had no rows, so their buffers were                the halos.
       legalized 280 um away.
-L13   After routing, aclk's mean insertion came out 148 ps        medium    Stays to fix: the balance is to be measured and set     make clock-balance, run 07                    open
-      before clk's at the slow corner, against 100 ps.                      again on the extracted block in the eco stage.
+L13   After routing, aclk's mean insertion came out 148 ps        medium    The tree step takes each layer's extracted wire RC,     make clock-balance, run 09                    passed
+      before clk's at the slow corner, against 100 ps.                      and the eco stage sets the rest on the extracted
+                                                                            block at the slow corner.
+L14   The eco stage read the scan_in[6] hold as met (+0.037 ns)   high      Each eco session loads one corner and reads the         run 08, eco and sign-off within 1 ps          passed
+      where sign-off found -0.126 ns: it read the constraints               constraints after the parasitics.
+      before any parasitics, so the port budgets took another
+      reference register.
+L15   The tree builder moves a clock gate over a macro, and the   medium    Each gate stands beside the first buffer of its tree.   sign-off check clocks, port skew, run 09      passed
+      move out of the halo took the filter's gate 590 um from
+      its tree: a filter port register was clocked 0.55 ns after
+      the mean.
+L16   A constant output's port buffer was placed 1.3 mm from      low       Each port buffer stands at its port.                    sign-off check electrical, run 09             passed
+      its port, with a 2.8 ns slew that repair passes over.
+L17   The global placer spreads lane 0 over both sides of         medium    The SRAM read registers are held at their pins, which   run 08, three attempts listed                 open
+      u_sram_c0b, since it sees no macro between two pins, and              cut the lane cells outside the field from 666 to 128;
+      global route then reads setup 0.7 to 0.9 ns worse than                keeping every lane cell in the field failed in three
+      placement.                                                            attempts. The eco stage repairs the rest.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 

@@ -17,18 +17,30 @@ follows the netlist until RTL freeze (specification section 7.1).
 2 Pins
 ======
 
-The signal pins sit on Metal2 to Metal5 on the edges below. TopMetal2 is
-not used by the block and is left to the chip.
+The signal pins are stubs on Metal2 (horizontal edges) and Metal3
+(vertical edges), spread evenly over the stretches below. Positions are
+pin centres in um from the lower-left corner of the die. TopMetal2 is not
+used by the block and is left to the chip.
 
-================================  ================================================
-Ports                             Edge
-================================  ================================================
-fe_*                              left edge
-dec_apr_*                         vertical inner edge of the notch
-dec_ext_*                         horizontal inner edge of the notch
-s_axi_*, irq, scan, clocks,       bottom edge
-resets
-================================  ================================================
+==============================================  =====  ======  ======================================
+Ports                                           Pins   Layer   Edge and stretch
+==============================================  =====  ======  ======================================
+fe_*                                            82     Metal3  left edge, y = 1,254.5 to 1,401.5
+dec_apr_*                                       27     Metal3  notch vertical edge x = 1,378.5,
+                                                               y = 922.3 to 1,393.1
+dec_ext_*                                       27     Metal2  notch horizontal edge y = 902.9,
+                                                               x = 1,405.9 to 2,271.4
+clk, rst_n, scan_en, test_mode, scan_in[6:0],   18     Metal2  bottom edge, x = 833.8 to 975.4
+scan_out[6:0]
+aclk, aresetn, s_axi_*, irq, scan_in[7],        109    Metal2  bottom edge, x = 1,806.2 to 2,286.2
+scan_out[7]
+==============================================  =====  ======  ======================================
+
+The notch, 919.20 x 737.10 um from x = 1,379.04 and y = 903.42 to the
+upper-right corner, is free of the block on every layer, and the LEF
+abstract leaves it without obstruction, so the decoder can be placed and
+routed there, with its a-priori and extrinsic ports facing the notch's two
+inner edges.
 
 3 Supply
 ========
@@ -67,18 +79,19 @@ one feed point per crossing at the centre of the block's strap on the
 centre line of the chip's strap. The points are taken from the grid of
 the pdn stage and kept with the sign-off configuration, and
 ``make power-sources`` fails when they no longer match the grid. The drop
-was measured in run 07 at the workload's 50.5 mW at the typical corner
+was measured in run 09 at the workload's 50.4 mW at the typical corner
 (1.20 V). The crossings are ideal supplies there, so the chip's own drop
 is not included.
 
 ==========  ==============  ===========  ==========  ========================================
 Net         Feed points     Drop (mV)    Drop (%)    Worst instance (x, y in um)
 ==========  ==============  ===========  ==========  ========================================
-VDD         270             1.17         0.098       clkbuf_leaf_36_clk_regs (10.8, 1316.0)
-VSS         240             1.20         0.100       fanout6903 (1373.2, 918.3)
+VDD         270             1.06         0.088       clkload2 (889.2, 726.3)
+VSS         240             0.99         0.083       clkbuf_leaf_211_builder_clk (933.4, 578.0)
 ==========  ==============  ===========  ==========  ========================================
 
-Both rails are well inside the 2% design figure. With every strap fed
+Both rails are well inside the 2% design figure, and the chip keeps at
+least 2.9% of the 3% supply budget for its own grid and bumps. With every strap fed
 over its whole length, the run-06 layout dropped 0.076% and 0.059%, and
 fed at the crossings 0.079% and 0.060%, so the drop is set by the rails
 and via stacks under the straps and hardly by the distance to the
@@ -90,19 +103,55 @@ crossings.
 clk and aclk must come from one source with aclk rising on every second
 rising edge of clk. The block times every path between them as a
 synchronous path, and its aclk tree is balanced to the clk tree within
-100 ps. The port budgets of specification section 6 count from the mean
-clock arrival at the block's registers, so the chip's timing of the
-interfaces must use the Liberty views of the block, which carry that
-arrival. rst_n and aresetn may be asserted and released asynchronously;
-each is synchronized inside the block.
+100 ps. The insertion delays below are the mean clock arrival at the
+block's registers from each clock port, with the sign-off parasitics of
+run 09, as the project's clock-balance check measures them.
+
+==========  ==================  ==================
+Clock       Slow corner         Fast corner
+==========  ==================  ==================
+clk         2.066 ns            0.913 ns
+aclk        2.115 ns            0.890 ns
+==========  ==================  ==================
+
+The chip must deliver clk and aclk to the block's ports with the same
+skew that it allows between its own registers and these insertion delays.
+The Liberty models carry the insertion in their arcs: an input's setup and
+hold and an output's clock-to-output are measured from the clock port, and
+the models assume an ideal edge at the port (no driving cell).
+
+The port budgets of specification section 6 count from the mean clock
+arrival at the block's registers. In the delivered SDC each budget names a
+reference register whose arrival is nearest that mean at both corners, so
+the chip's timing of the interfaces must use the Liberty views of the
+block, which carry that arrival, or the delivered SDC with the SPEF.
+
+rst_n and aresetn may be asserted and released asynchronously; each is
+synchronized inside the block for assertion and release. The minimum
+lengths are 4 clk cycles for rst_n and 4 aclk cycles for aresetn, with
+both clocks running (interface section 5). rst_n and aresetn carry only a
+4.0 ns maximum delay to the first synchronizer stage and no hold check.
 
 5 Test
 ======
 
 Scan shift runs both clocks at 25 MHz in phase with scan_en and test_mode
-high. The eight chains run from scan_in[7:0] to scan_out[7:0]; chain 7 is
-clocked by aclk and the others by clk. The chain lengths are in the
-stitching report of the flow.
+high; test_mode bypasses the reset synchronizers, so rst_n and aresetn
+must be held high while shifting. The eight chains run from scan_in[7:0]
+to scan_out[7:0], stitched by placement; their lengths in run 09 are given
+below.
+
+==========  ==========  ============
+Chain       Clock       Flip-flops
+==========  ==========  ============
+0 to 6      clk         532 to 534
+7           aclk        198
+==========  ==========  ============
+
+A chain shifts one bit a cycle, so a full load takes as many shift
+cycles as its longest chain. ``make scan-shift`` shifts a pattern through
+every chain of the final netlist. No ATPG pattern set is delivered with
+the block.
 
 6 Hand-off Views
 ================
@@ -130,13 +179,14 @@ The abstract is 2,298.24 x 1,640.52 um. Its OVERLAP layer states the L as
 two rectangles, and the obstructions on Metal1 to TopMetal1 cover the same
 two rectangles, so the notch (919.20 x 737.10 um at the upper right) is free
 on every layer and TopMetal2 is free over the whole block. The signal pins
-lie on Metal2 and Metal3 in run 07, and VDD and VSS are the TopMetal1 straps
+lie on Metal2 and Metal3 in run 09, and VDD and VSS are the TopMetal1 straps
 of section 3. The abstract carries no antenna data.
 
 The SDC files hold the block's constraints as the timer holds them after
 reading them on the routed block. Every port budget counts from the clock
 pin of one register, the one nearest the mean clock arrival at both corners
-(u_builder.tap_i_im[13]_reg for clk in run 07), so the files apply to the
+(u_builder.stage_flags[0][17]_reg for clk and cfg_codes[59]_reg for aclk
+in run 09), so the files apply to the
 block's own netlist only. The chip times the interfaces with the Liberty
 models.
 
@@ -148,7 +198,7 @@ extracted once with the kit's OpenRCX rules (IHP_rcx_patterns.rules) and
 the via resistances below. The result is written twice, with the
 capacitance unit scaled to 1.12 pF at the slow corner and 0.88 pF at the
 fast corner. Extraction runs in a session of its own, because it rewrites
-the wires that it reads. In run 07 both files equal the sign-off command's
+the wires that it reads. In run 09 both files equal the sign-off command's
 own extraction line for line, apart from the date.
 
 The via resistances are:
@@ -168,15 +218,15 @@ SPEF. The constraints are those of the functional mode without
 set_driving_cell, because the model would otherwise carry the driver's
 delay on every arc. An input has setup and hold times to clk or aclk, and
 an output has a clock-to-output delay against its load. The clock pins
-carry the tree's insertion delay as clock tree path arcs (clk 1.35 to
-2.46 ns at the slow corner and 0.63 to 1.08 ns at the fast corner, run 07).
+carry the tree's insertion delay as clock tree path arcs.
 VDD and VSS are pg_pin groups. There is no model of the scan shift mode,
 and the models carry no power data. The area attribute is the sum of the
-placed instances with fill (2,416,034 um2 in run 07), not the outline.
+placed instances with fill (2,416,000 um2 in run 09), not the outline.
 
 Note that write_timing_model leaves the 5% derates of the SDC out of the
 model. At dec_apr_data[0] at the slow corner the model's setup time is
--0.018 ns, where the block's own derated analysis gives 0.122 ns (run 07).
+-1.054 ns, and its slack under the budget is 0.124 ns larger than the
+block's own derated analysis gives (run 09).
 Section 7 shows what this costs at the sampled ports.
 
 7 Read-back
@@ -202,10 +252,10 @@ The views are read as follows:
 - The SPEF files are compared with sign-off's extraction.
 - The GDS is opened in KLayout.
 
-The results for run 07 are:
+The results for run 09 are:
 
 ==========================================  ==========================================
-Check                                       Run 07
+Check                                       Run 09
 ==========================================  ==========================================
 LEF size                                    2,298.24 x 1,640.52 um
 LEF notch                                   919.20 x 737.10 um from (1,379.04, 903.42)
@@ -216,7 +266,7 @@ LEF supply pins                             VDD and VSS, 30 TopMetal1 shapes eac
 Liberty signal pins, slow and fast          263, names and directions as in the LEF
 Liberty supply pins                         VDD and VSS as pg_pin
 Netlist ports                               263, names and directions as in the LEF
-Netlist cells                               38,993 of 50 kinds, each modelled at both
+Netlist cells                               38,000 of 50 kinds, each modelled at both
                                             corners
 SDC objects not found on the netlist        0 in func and shift
 Wrapper                                     linked, u_block with 265 pins
@@ -233,28 +283,28 @@ driven by sg13g2_buf_4 and outputs drive 20 fF. The table gives the
 model's figure (the setup or hold time of an input, or an output's
 arrival from the clock edge at the chip's clock pin), the slack that the
 model gives under the budget and the slack that sign-off reports for the
-same port, in ns from run 07.
+same port, in ns from run 09.
 
 ================  ======  ======  ==========  ==========  ==========
 Port              Check   Corner  Model       Slack       Sign-off
 ================  ======  ======  ==========  ==========  ==========
-dec_apr_data[0]   setup   slow    -0.018      2.914       2.779
-dec_apr_data[0]   hold    slow    0.174       1.648       1.455
-dec_ext_data[0]   setup   slow    3.562       3.453       3.433
-dec_ext_data[0]   hold    slow    3.501       1.211       1.302
-s_axi_rdata[0]    setup   slow    3.352       6.453       6.443
-s_axi_rdata[0]    hold    slow    3.230       1.103       1.179
-dec_apr_data[0]   setup   fast    -0.164      4.243       4.167
-dec_apr_data[0]   hold    fast    0.222       0.543       0.482
-dec_ext_data[0]   setup   fast    1.550       4.313       4.334
-dec_ext_data[0]   hold    fast    1.528       0.511       0.522
-s_axi_rdata[0]    setup   fast    1.404       7.321       7.348
-s_axi_rdata[0]    hold    fast    1.359       0.426       0.432
+dec_apr_data[0]   setup   slow    -1.054      3.968       3.844
+dec_apr_data[0]   hold    slow    1.187       0.611       0.461
+dec_ext_data[0]   setup   slow    2.927       4.024       4.010
+dec_ext_data[0]   hold    slow    2.836       0.617       0.752
+s_axi_rdata[0]    setup   slow    3.397       6.539       6.525
+s_axi_rdata[0]    hold    slow    3.287       1.016       1.116
+dec_apr_data[0]   setup   fast    -0.539      4.606       4.541
+dec_apr_data[0]   hold    fast    0.588       0.183       0.133
+dec_ext_data[0]   setup   fast    1.274       4.581       4.612
+dec_ext_data[0]   hold    fast    1.241       0.232       0.260
+s_axi_rdata[0]    setup   fast    1.426       7.345       7.371
+s_axi_rdata[0]    hold    fast    1.383       0.399       0.413
 ================  ======  ======  ==========  ==========  ==========
 
 At the outputs the models agree with sign-off within 0.03 ns for setup
-and are up to 0.09 ns pessimistic for hold. At the input the models are
-0.06 to 0.19 ns optimistic, mostly because they carry no derate, so the
+and are up to 0.14 ns pessimistic for hold. At the input the models are
+0.05 to 0.15 ns optimistic, mostly because they carry no derate, so the
 chip must keep that margin at the block's inputs. A difference above
 0.3 ns fails the read-back.
 
@@ -268,3 +318,21 @@ The following are not checked by the read-back:
 
 The read-back needs the sign-off command's results of the same layout, so
 sign-off runs first on a new layout.
+
+8 Estimates
+===========
+
+The figures below rest on models that are not signed-off views of the
+layout, and are estimates.
+
+==============================  ====================================================
+Figure                          Basis
+==============================  ====================================================
+power, 50.4 mW (run 09)         typical corner, activity of the bench's workload run
+                                without cell delays, so glitch power is left out
+static IR drop                  ideal supplies at the assumed TopMetal2 crossings,
+                                the chip's own drop not included
+SRAM timing                     the kit's Liberty views of the macros at each corner
+SRAM layout                     abstract views, black boxes in LVS
+==============================  ====================================================
+

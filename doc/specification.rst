@@ -365,7 +365,10 @@ Clock      Port    Period      Frequency      Use
 
 aclk rises with every second rising edge of clk. The aclk tree is balanced
 to the mean insertion delay of the clk tree within 100 ps, because every
-crossing is timed in one clk period. A signal from clk to aclk is a level
+crossing is timed in one clk period. The tree step balances the two within
+50 ps on its estimate, and the eco stage sets the rest on the extracted
+block at the slow corner, one buffer of about 0.13 ns for each 0.13 ns of
+offset once it is over 30 ps. A signal from clk to aclk is a level
 or a toggle that stays for at least two clk cycles. A signal from aclk to
 clk is a level. The staging set and COMMIT are levels that are stable
 whenever the core samples them, because a staging write is refused while
@@ -376,13 +379,15 @@ Each reset is synchronized into its own domain for assertion and release
 result. The clock gates are held open during reset so that the gated
 registers see the reset.
 
-The macros clock 0.5 ns ahead of the mean register, because the A_DIN hold
-time is up to 1.05 ns at the slow corner and the read path gains the same
-amount. Each macro's clock pin is driven by a branch of its own from a root
-buffer at the clk port, which runs up the gap between the correlation
-columns and then along the macro's pin edge with a repeater every 200 um.
-Delay buffers ahead of the last repeater then bring the lead to within
-0.08 ns of 0.5 ns at the slow corner. The branches keep long wires off the
+The macros clock 0.5 ns ahead of the mean of their own registers (those
+that capture A_DOUT and those that drive the other pins directly), because
+the A_DIN hold time is up to 1.05 ns at the slow corner and the read path
+gains the same amount. Each read register stands in front of its A_DOUT
+pin, outside the halo. Each macro's clock pin is driven by a branch of its
+own from a root buffer at the clk port, which runs up the gap between the
+correlation columns and then along the macro's pin edge with a repeater
+every 400 um. Delay buffers ahead of the last repeater then bring the lead
+to within 0.08 ns of 0.5 ns at the slow corner. The branches keep long wires off the
 register tree. After the trees are built, a clock net with more than 8
 loads has its loads split among new buffers, and so has a trunk net whose
 registers lie more than 250 um from its driver.
@@ -567,15 +572,23 @@ p8               eight passes of one slot, then the single pass of case rnd, in 
 
 The project's own checks cover what the sign-off command does not judge.
 
-=========================  =====================================================
-Check                      Content
-=========================  =====================================================
-``make check-floorplan``   utilization over the L, notch, pin edges, macro
-                           orientation and halos, layers, scan chains, density
-``make check-loops``       each accumulator's feedback passes no other register
-``make loop-slack``        worst setup slack on the accumulator loops
-``make reset-xcheck``      no control output unknown after reset, four-state
-=========================  =====================================================
+===============================  =====================================================
+Check                            Content
+===============================  =====================================================
+``make check-floorplan``         utilization over the L, notch, pin edges, macro
+                                 orientation and halos, layers, scan chains, density
+``make check-floorplan-final``   the same on the final database, with every cell out
+                                 of the halos and the macros where the floorplan put
+                                 them
+``make check-loops``             each accumulator's feedback passes no other register
+``make loop-slack``              worst setup slack on the accumulator loops
+``make reset-xcheck``            no control output unknown after reset, four-state
+``make scan-shift``              a pattern shifted through every chain of the netlist
+``make clock-balance``           aclk's mean insertion within 100 ps of clk's, at the
+                                 slow and fast corners on the sign-off parasitics
+``make power-sources``           the IR-drop feed points match the grid
+``make read-views``              the hand-off views read back as the chip reads them
+===============================  =====================================================
 
 Each check has a target that runs it on a damaged input and expects it to
 fail. The design is one flat level, so flat timing across a hierarchy does

@@ -30,10 +30,20 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 07    488186c, frozen      route         -0.862     -10.07      -0.337     0         0      --            --
 07    488186c, frozen      eco           -0.080     -0.101      +0.036     --        0      --            --
 07    488186c, frozen      sign-off      -0.080     -0.101      -0.126     0         0      38,985        0.633
+08    trial, frozen        placement     -0.005     -0.005      --         --        --     --            --
+08    trial, frozen        global route  -0.933     -42.90      --         0         --     --            --
+08    trial, frozen        eco           +0.099     0.000       +0.010     --        0      --            --
+08    trial, frozen        sign-off      +0.099     0.000       +0.010     0         0      38,175        0.622
+09    f02327b, frozen      placement     -0.005     -0.005      --         --        --     --            --
+09    f02327b, frozen      global route  -0.708     -23.27      -0.036     0         --     --            --
+09    f02327b, frozen      eco           +0.159     0.000       +0.032     --        0      --            --
+09    f02327b, frozen      sign-off      +0.159     0.000       +0.032     0         0      37,992        0.619
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
-The route and eco rows of run 07 are the eco stage's own extraction,
-which follows the sign-off's. Cells are placed cells with tie cells and
+The route and eco rows of runs 07 to 09 are the eco stage's own
+extraction, which follows the sign-off's. The global-route row of run 08
+is the groute stage's estimate from the placed database, and that of run
+09 the route stage's, after the clock trees. Cells are placed cells with tie cells and
 repair buffers, and area is the
 standard-cell area in mm\ :sup:`2` (0.665 for run 01 is the scan-replaced
 area at the floorplan).
