@@ -126,28 +126,39 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 # sessions of their own.
 ECO_ROUNDS := 1:slow 2:fast 3:slow
 
-eco: $(ECO_ODB)
-$(ECO_ODB): $(STAMPS)/eco.sha
+# $(call repair_rounds,DATABASE,ROUNDS) runs the rounds on DATABASE in the
+# target's folder, whose parent is the build folder of the session.
+define repair_rounds
 	rm -rf $(@D)
 	@mkdir -p $(@D)
-	@source=$(ROUTE_ODB); \
-	for step in $(ECO_ROUNDS) report:slow report:fast; do \
+	@source=$(1); \
+	for step in $(2) report:slow report:fast; do \
 	    round=$${step%%:*}; corner=$${step##*:}; log=$(@D)/eco_$${round}_$$corner.log; \
 	    echo "eco: round $$round at the $$corner corner"; \
-	    ECO_ROUND=$$round ECO_CORNER=$$corner ECO_SOURCE=$$source ECO_TARGET=$(@D)/round_$$round.odb \
-	        $(OPENROAD) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    BUILD_ROOT=$(patsubst %/eco,%,$(@D)) ECO_ROUND=$$round ECO_CORNER=$$corner ECO_SOURCE=$$source \
+	        ECO_TARGET=$(@D)/round_$$round.odb $(OPENROAD) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    [ $$round = report ] || source=$(@D)/round_$$round.odb; \
 	done; \
 	cp $$source $@
+endef
 
-# The database, DEF and netlist come from one session and the GDS from
-# KLayout, so the GDS is made last and is the stage's target.
+eco: $(ECO_ODB)
+$(ECO_ODB): $(STAMPS)/eco.sha
+	$(call repair_rounds,$(ROUTE_ODB),$(ECO_ROUNDS))
+
+# $(call finish_block,BUILD_FOLDER) writes the database, DEF and netlist in
+# one session and the GDS from KLayout, so the GDS is made last and is the
+# stage's target.
+define finish_block
+	@mkdir -p $(@D)
+	BUILD_ROOT=$(1) $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
+	klayout -zz -r flow/stream.py -rd build_root=$(1) > $(@D)/stream.log 2>&1 \
+	    || (tail -20 $(@D)/stream.log; exit 1)
+endef
+
 final gds: $(FINAL_GDS)
 $(FINAL_GDS): $(STAMPS)/final.sha
-	@mkdir -p $(@D)
-	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
-	klayout -zz -r flow/stream.py -rd build_root=$(BUILD_ROOT) > $(@D)/stream.log 2>&1 \
-	    || (tail -20 $(@D)/stream.log; exit 1)
+	$(call finish_block,$(BUILD_ROOT))
 $(FINAL_ODB) $(FINAL_V): $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
@@ -157,7 +168,7 @@ $(FINAL_ODB) $(FINAL_V): $(FINAL_GDS)
 VIEWS           := $(BUILD_ROOT)/views
 SIGNOFF_RESULTS ?= build/signoff/$(DESIGN)
 
-.PHONY: read-views read-views-broken
+.PHONY: read-views read-views-broken read-views-antenna-broken
 
 $(STAMPS)/extract.sha: $(FINAL_ODB) flow/setup.tcl flow/extract.tcl FORCE
 	$(stamp)
@@ -210,6 +221,7 @@ read-views: views
 	    || (tail -20 $(READ_BACK)/netlist.log; exit 1)
 	SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/macro.log 2>&1 \
 	    || (tail -40 $(READ_BACK)/macro.log; exit 1)
+	@sed -n '/^Antenna data/,/^$$/p' $(VIEWS)/read_back.rpt
 	@sed -n '/^Sample ports/,/^$$/p' $(VIEWS)/read_back.rpt
 	@tail -1 $(VIEWS)/read_back.rpt
 
@@ -226,6 +238,32 @@ read-views-broken: views
 	    echo "read_views passed an abstract without dec_apr_data[0]"; exit 1; fi
 	@grep 'FAIL Liberty slow has 263 signal pins, the LEF 262' $(READ_BACK)/broken/read_back.rpt
 	@grep -m 3 'FAIL' $(READ_BACK)/broken/read_back.rpt
+
+# The read-back must reject an abstract whose input dec_apr_data[0] lacks its
+# ANTENNAGATEAREA, and one where that entry is 0.1000 um2.
+ANTENNA_PIN := dec_apr_data\[0\]
+
+read-views-antenna-broken: views
+	@mkdir -p $(READ_BACK)/antenna
+	sed '/^  PIN $(ANTENNA_PIN)$$/,/^  END $(ANTENNA_PIN)$$/{/ANTENNAGATEAREA/d}' $(VIEWS)/$(DESIGN).lef \
+	    > $(READ_BACK)/antenna/missing.lef
+	sed '/^  PIN $(ANTENNA_PIN)$$/,/^  END $(ANTENNA_PIN)$$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 0.1000/' \
+	    $(VIEWS)/$(DESIGN).lef > $(READ_BACK)/antenna/wrong.lef
+	@for case in missing wrong; do \
+	    if cmp -s $(VIEWS)/$(DESIGN).lef $(READ_BACK)/antenna/$$case.lef; then echo "no gate area found to change"; exit 1; fi; \
+	done
+	READ_STEP=netlist READ_BACK=$(READ_BACK)/antenna $(OPENROAD) scripts/read_views.tcl \
+	    > $(READ_BACK)/antenna/netlist.log 2>&1 || (tail -20 $(READ_BACK)/antenna/netlist.log; exit 1)
+	@for case in missing wrong; do \
+	    if READ_LEF=$(READ_BACK)/antenna/$$case.lef READ_BACK=$(READ_BACK)/antenna \
+	        READ_REPORT=$(READ_BACK)/antenna/$$case.rpt SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) \
+	        $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/antenna/$$case.log 2>&1; then \
+	        echo "read_views passed the $$case gate area of dec_apr_data[0]"; exit 1; fi; \
+	done
+	@grep 'FAIL $(ANTENNA_PIN) has no ANTENNAGATEAREA, the final database gives' $(READ_BACK)/antenna/missing.rpt
+	@grep 'FAIL $(ANTENNA_PIN) ANTENNAGATEAREA is 0.1000 in the LEF, .* from the final database' $(READ_BACK)/antenna/wrong.rpt
+	@if grep 'FAIL' $(READ_BACK)/antenna/missing.rpt $(READ_BACK)/antenna/wrong.rpt | grep -v 'ANTENNAGATEAREA'; then \
+	    echo "read_views failed the damaged abstracts for more than the gate area"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -275,7 +313,7 @@ signoff-ci:
 
 # Every step runs, and any failure fails CI.
 ci:
-	$(MAKE) -k --no-print-directory signoff-ci place early check-floorplan check-floorplan-broken \
+	$(MAKE) -k --no-print-directory signoff-ci eco-signoff-ci place early check-floorplan check-floorplan-broken \
 	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
 	    power-sources power-sources-broken
 
@@ -283,26 +321,39 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_LOG := $(BUILD_ROOT)/signoff.log
-RECORD      ?= 0
+SIGNOFF_OUT     := build/signoff/$(DESIGN)
+SIGNOFF_LOG     := $(BUILD_ROOT)/signoff.log
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)-eco
+ECO_SIGNOFF_LOG := build/$(DESIGN)_eco/signoff.log
+SIGNOFF_JOBS    ?= 6
+RECORD          ?= 0
 
-# From a clean checkout every stage is built first. The command and the
-# project's own checks then all run, even after a failure, and any failure
-# fails the target. The loop slack reads the command's slow-corner SPEF.
-# With RECORD=1 the command writes its figures to runs/signoff.csv.
+# From a clean checkout every stage of 1.0 is built, and 1.0 is signed off
+# while the ECO of release 1.1 is built on it, with SIGNOFF_JOBS checks
+# beside the THREADS of the ECO. The command and the project's own checks
+# then run on both, even after a failure, and any failure fails the target.
+# The loop slack and the clock balance read the command's SPEF. With
+# RECORD=1 the command writes its figures of both to runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 	@status=0; \
-	$(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
-	    < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    < /dev/null > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory $(ECO_GDS) $(ECO_SYNTH_V) || status=1; \
+	wait $$release || status=1; \
 	tail -40 $(SIGNOFF_LOG); \
 	slow=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
 	fast=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \
 	$(MAKE) -k --no-print-directory signoff-checks LOOP_NETLIST=$(FINAL_V) LOOP_SPEF=$$slow \
 	    SCAN_ODB=$(FINAL_ODB) BALANCE_ODB=$(FINAL_ODB) BALANCE_SPEF_SLOW=$$slow BALANCE_SPEF_FAST=$$fast \
 	    || status=1; \
+	$(ECO_SIGNOFF) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    < /dev/null > $(ECO_SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -40 $(ECO_SIGNOFF_LOG); \
+	slow=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
+	fast=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \
+	$(MAKE) -k --no-print-directory eco-checks ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || status=1; \
 	exit $$status
 
 signoff-checks: check-floorplan check-floorplan-final check-floorplan-final-broken check-loops \
@@ -318,7 +369,7 @@ image: $(PLACE_ODB)
 	    -rd lefs=$(BUILD_ROOT)/place/lefs.txt -rd image=$(BUILD_ROOT)/place/layout.png
 
 clean:
-	rm -rf $(BUILD_ROOT)
+	rm -rf $(BUILD_ROOT) $(ECO_ROOT)
 
 # ------------------------------------------------------------------------------
 # Accumulator loops and reset
@@ -438,3 +489,196 @@ power-sources-broken: $(PDN_ODB)
 	    echo "power-sources passed a grid without one VDD strap"; exit 1; fi
 	@grep 'removed the VDD' $(POWER)/broken/break.log
 	@grep -m 3 '^< ' $(POWER)/broken/sources.diff
+
+# ==============================================================================
+# Release 1.1: ECO on the routed 1.0 block
+# ==============================================================================
+
+ECO_ROOT    := build/$(DESIGN)_eco
+ECO_SRC     := $(ECO_ROOT)/src
+ECO_STAMPS  := $(ECO_ROOT)/stamps
+ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco.toml
+ECO_PATCHES := eco/jd_axi_regs.patch eco/batumira_jd_tb.patch
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SYNTH_V := $(ECO_ROOT)/synth/synth.v
+ECO_LOGIC_V := $(ECO_ROOT)/logic/logic.v
+ECO_CONES   := $(ECO_ROOT)/edit/cones.tcl
+ECO_EDIT    := $(ECO_ROOT)/route/route.odb
+ECO_REPAIR  := $(ECO_ROOT)/eco/eco.odb
+ECO_GDS     := $(ECO_ROOT)/final/final.gds
+ECO_FINAL   := $(ECO_ROOT)/final/final.odb
+ECO_FINAL_V := $(ECO_ROOT)/final/final.v
+
+.PHONY: eco-src eco-synth eco-logic eco-edit eco-repair eco-final eco-signoff-ci
+
+$(ECO_STAMPS)/src.sha: $(RTL) tb/batumira_jd_tb.sv $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/patched design.json flow/setup.tcl flow/synth.tcl FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/logic.sha: $(ECO_SRC)/patched flow/setup.tcl eco/synth_regs.tcl FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/cones.sha: $(ECO_LOGIC_V) $(SYNTH_V) eco/cones.py FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/edit.sha: $(ECO_CONES) $(FINAL_ODB) $(BUILD_ROOT)/place/scan_chains.rpt flow/setup.tcl eco/edit.tcl FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/eco.sha: $(ECO_EDIT) flow/setup.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE
+	$(stamp)
+
+$(ECO_STAMPS)/final.sha: $(ECO_REPAIR) flow/setup.tcl flow/finish.tcl flow/stream.py FORCE
+	$(stamp)
+
+# The 1.0 sources are copied and patched, so that rtl/ and tb/ stay as 1.0.
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(ECO_STAMPS)/src.sha
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+# The whole patched copy, synthesized as 1.0 was, is the reference for
+# equivalence. The new logic comes from a synthesis of the patched register
+# file in its top level.
+eco-synth: $(ECO_SYNTH_V)
+$(ECO_SYNTH_V): $(ECO_STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	BUILD_ROOT=$(ECO_ROOT) SYNTH_SOURCES="$(ECO_RTL)" $(YOSYS) flow/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+
+eco-logic: $(ECO_LOGIC_V)
+$(ECO_LOGIC_V): $(ECO_STAMPS)/logic.sha
+	@mkdir -p $(@D)
+	BUILD_ROOT=$(ECO_ROOT) ECO_SOURCES="$(ECO_RTL)" $(YOSYS) eco/synth_regs.tcl > $(@D)/logic.log 2>&1 \
+	    || (tail -20 $(@D)/logic.log; exit 1)
+
+$(ECO_CONES): $(ECO_STAMPS)/cones.sha
+	@mkdir -p $(@D)
+	python3 eco/cones.py $(ECO_LOGIC_V) $(SYNTH_V) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    -o $@ > $(@D)/cones.log || (cat $(@D)/cones.log; exit 1)
+	@cat $(@D)/cones.log
+
+# The new cells go into the routed 1.0 block with every 1.0 cell locked, and
+# only the new and touched nets are routed.
+eco-edit: $(ECO_EDIT)
+$(ECO_EDIT): $(ECO_STAMPS)/edit.sha
+	@mkdir -p $(ECO_ROOT)/edit
+	BUILD_ROOT=$(ECO_ROOT) ECO_START=$(FINAL_ODB) ECO_CONES=$(ECO_CONES) ECO_CHAINS=$(BUILD_ROOT)/place/scan_chains.rpt \
+	    $(OPENROAD) eco/edit.tcl > $(ECO_ROOT)/edit/edit.log 2>&1 || (tail -20 $(ECO_ROOT)/edit/edit.log; exit 1)
+	@cat $(ECO_ROOT)/edit/edit.rpt
+
+# The new logic wired into the 1.0 block and not placed, for the planted fault
+# of the sign-off configuration, which needs no layout.
+.PHONY: eco-wired
+eco-wired:
+	@mkdir -p $(ECO_ROOT)/edit
+	BUILD_ROOT=$(ECO_ROOT) ECO_START=$(FINAL_ODB) ECO_CONES=$(ECO_CONES) ECO_CHAINS=$(BUILD_ROOT)/place/scan_chains.rpt \
+	    ECO_WIRED=$(ECO_ROOT)/edit/wired.odb $(OPENROAD) eco/edit.tcl > $(ECO_ROOT)/edit/wired.log 2>&1 \
+	    || (tail -20 $(ECO_ROOT)/edit/wired.log; exit 1)
+
+# The rounds are numbered on from those of 1.0, so that the buffers that
+# they add get names of their own.
+ECO_REPAIR_ROUNDS := 4:slow 5:fast 6:slow
+
+eco-repair: $(ECO_REPAIR)
+$(ECO_REPAIR): $(ECO_STAMPS)/eco.sha
+	$(call repair_rounds,$(ECO_EDIT),$(ECO_REPAIR_ROUNDS))
+
+eco-final: $(ECO_GDS)
+$(ECO_GDS): $(ECO_STAMPS)/final.sha
+	$(call finish_block,$(ECO_ROOT))
+$(ECO_FINAL) $(ECO_FINAL_V): $(ECO_GDS)
+
+eco-signoff-ci: eco-src
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN)_eco.ci
+
+# ------------------------------------------------------------------------------
+# Own checks of the ECO layout
+# ------------------------------------------------------------------------------
+
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+
+.PHONY: eco-checks eco-check-floorplan-final eco-check-loops eco-loop-slack eco-reset-xcheck \
+        eco-scan-shift eco-clock-balance eco-power-sources
+
+eco-checks: eco-check-floorplan-final eco-check-loops eco-loop-slack eco-reset-xcheck eco-scan-shift \
+            eco-clock-balance eco-power-sources
+
+eco-check-floorplan-final: $(ECO_GDS)
+	@mkdir -p $(ECO_ROOT)/check
+	PLACED_ODB=$(ECO_FINAL) CHECK_REPORT=$(ECO_ROOT)/check/floorplan_final.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-check-loops: $(ECO_GDS)
+	python3 scripts/check_loops.py $(ECO_FINAL_V) --report $(ECO_ROOT)/loops/check_loops.rpt
+
+eco-loop-slack: $(ECO_GDS)
+	@mkdir -p $(ECO_ROOT)/loops
+	LOOP_NETLIST=$(ECO_FINAL_V) LOOP_SPEF=$(ECO_SPEF_SLOW) LOOP_REPORT=$(ECO_ROOT)/loops/loop_slack.rpt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/loop_slack.tcl
+
+eco-reset-xcheck: $(ECO_SYNTH_V)
+	scripts/reset_xcheck.sh -o $(ECO_ROOT)/reset_xcheck/rtl -r $(ECO_SRC)/rtl/jd_axi_regs.sv
+	scripts/reset_xcheck.sh -o $(ECO_ROOT)/reset_xcheck/synth $(ECO_SYNTH_V)
+
+# The chains of the ECO netlist, with the new registers in the register
+# file's chain, against the stitching report that the ECO wrote
+eco-scan-shift: $(ECO_GDS)
+	scripts/scan_shift.sh -o $(ECO_ROOT)/scan_shift -r $(ECO_ROOT)/place/scan_chains.rpt $(ECO_FINAL)
+
+eco-clock-balance: $(ECO_GDS)
+	scripts/clock_balance.sh -o $(ECO_ROOT)/clock_balance \
+	    $(if $(ECO_SPEF_SLOW),-s $(ECO_SPEF_SLOW) -f $(ECO_SPEF_FAST)) $(ECO_FINAL)
+
+# The ECO leaves the grid as it is, so the committed feed points must match
+# the grid of the ECO layout too.
+eco-power-sources: $(ECO_GDS)
+	@mkdir -p $(ECO_ROOT)/power
+	POWER_ODB=$(ECO_FINAL) POWER_SOURCES=$(ECO_ROOT)/power/$(DESIGN).sources.toml \
+	    openroad -no_init -threads 1 -exit scripts/power_sources.tcl > $(ECO_ROOT)/power/sources.log 2>&1 \
+	    || (tail -20 $(ECO_ROOT)/power/sources.log; exit 1)
+	@if ! diff $(POWER_SOURCES) $(ECO_ROOT)/power/$(DESIGN).sources.toml > $(ECO_ROOT)/power/sources.diff; then \
+	    head -20 $(ECO_ROOT)/power/sources.diff; echo "$(POWER_SOURCES) does not match the grid of $(ECO_FINAL)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ------------------------------------------------------------------------------
+
+ECO_VIEWS     := $(ECO_ROOT)/views
+ECO_READ_BACK := $(ECO_VIEWS)/read_back
+
+.PHONY: eco-views eco-read-views
+
+# The same generators as for 1.0, on the ECO database, in the same order of
+# sessions: extraction, abstract with netlist and functional SDC, the scan
+# shift SDC, and one Liberty model for each corner.
+eco-views: $(ECO_GDS)
+	@mkdir -p $(ECO_VIEWS)/extract
+	EXTRACT_ODB=$(ECO_FINAL) EXTRACT_DIR=$(ECO_VIEWS)/extract openroad -no_init -threads 1 -exit flow/extract.tcl \
+	    > $(ECO_VIEWS)/extract/extract.log 2>&1 || (tail -20 $(ECO_VIEWS)/extract/extract.log; exit 1)
+	mv $(ECO_VIEWS)/extract/fast.spef $(ECO_VIEWS)/$(DESIGN)_fast.spef
+	mv $(ECO_VIEWS)/extract/slow.spef $(ECO_VIEWS)/$(DESIGN)_slow.spef
+	rm -f $(ECO_VIEWS)/extract/nominal.spef
+	BUILD_ROOT=$(ECO_ROOT) $(OPENROAD) flow/views.tcl > $(ECO_VIEWS)/views.log 2>&1 \
+	    || (tail -20 $(ECO_VIEWS)/views.log; exit 1)
+	BUILD_ROOT=$(ECO_ROOT) VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(ECO_VIEWS)/views_shift.log 2>&1 \
+	    || (tail -20 $(ECO_VIEWS)/views_shift.log; exit 1)
+	@for corner in slow fast; do \
+	    BUILD_ROOT=$(ECO_ROOT) VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl \
+	        > $(ECO_VIEWS)/timing_model_$$corner.log 2>&1 || { tail -20 $(ECO_VIEWS)/timing_model_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_GDS) $(ECO_VIEWS)/$(DESIGN).gds
+
+eco-read-views: eco-views
+	@mkdir -p $(ECO_READ_BACK)
+	BUILD_ROOT=$(ECO_ROOT) READ_STEP=netlist $(OPENROAD) scripts/read_views.tcl > $(ECO_READ_BACK)/netlist.log 2>&1 \
+	    || (tail -20 $(ECO_READ_BACK)/netlist.log; exit 1)
+	BUILD_ROOT=$(ECO_ROOT) SIGNOFF_RESULTS=$(ECO_SIGNOFF_OUT) $(OPENROAD) scripts/read_views.tcl \
+	    > $(ECO_READ_BACK)/macro.log 2>&1 || (tail -40 $(ECO_READ_BACK)/macro.log; exit 1)
+	@sed -n '/^Antenna data/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
+	@sed -n '/^Sample ports/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
+	@tail -1 $(ECO_VIEWS)/read_back.rpt

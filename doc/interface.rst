@@ -150,27 +150,34 @@ after a missing last, are not written to the LLR SRAM.
 ===========
 
 The register file sits on aclk. Addresses are byte addresses, and
-accesses are 32 bits wide. The map is below.
+accesses are 32 bits wide. The map is below. Release 1.1 adds one status
+bit and its enable, and the rows marked 1.1 apply to that release only.
+Every other row applies to both releases.
 
-=======  ==========  ======  ==========  ==================================================
-Offset   Name        Access  Reset       Fields
-=======  ==========  ======  ==========  ==================================================
-0x00     CTRL        RW      0x0000      bit 0 COMMIT: write 1 to commit the staging set,
-                                         reads 1 until the core takes it
-0x04     STATUS      RW1C    0x0000      bit 0 TAP_ERR, bit 1 SYM_ERR, bit 2 APR_ERR
-                     RO                  bit 8 CORE_RESET: the core is in reset
-0x08     IRQ_EN      RW      0x0007      bits 2:0 enable for STATUS bits 2:0
-0x10     CODES_LO    RW      0x76543210  bits 4j+3:4j OVSF index of code j, j = 0 to 7
-0x14     CODES_HI    RW      0xFEDCBA98  bits 4j+3:4j OVSF index of code 8 + j
-0x18     SCRAMBLE    RW      0x0000      bits 15:0 scrambling chip q in bit q
-0x1C     NOISE       RW      0x0100      bits 11:0 noise variance N0
-0x20     ITER        RW      0x0000      bits 2:0 number of passes minus one
-0x24     SLOTS       RO      0x0000      bits 15:0 slots finished since the core's reset
-0x3C     VERSION     RO      0x00010000  block version
-=======  ==========  ======  ==========  ==================================================
+=======  ==========  ======  ==========  =======  ==================================================
+Offset   Name        Access  Reset       Release  Fields
+=======  ==========  ======  ==========  =======  ==================================================
+0x00     CTRL        RW      0x0000      both     bit 0 COMMIT: write 1 to commit the staging set,
+                                                  reads 1 until the core takes it
+0x04     STATUS      RW1C    0x0000      both     bit 0 TAP_ERR, bit 1 SYM_ERR, bit 2 APR_ERR
+                     RW1C                1.1      bit 3 TAKEN: the core has taken a committed set
+                     RO                  both     bit 8 CORE_RESET: the core is in reset
+0x08     IRQ_EN      RW      0x0007      1.0      bits 2:0 enable for STATUS bits 2:0
+                     RW      0x0007      1.1      bits 3:0 enable for STATUS bits 3:0
+0x10     CODES_LO    RW      0x76543210  both     bits 4j+3:4j OVSF index of code j, j = 0 to 7
+0x14     CODES_HI    RW      0xFEDCBA98  both     bits 4j+3:4j OVSF index of code 8 + j
+0x18     SCRAMBLE    RW      0x0000      both     bits 15:0 scrambling chip q in bit q
+0x1C     NOISE       RW      0x0100      both     bits 11:0 noise variance N0
+0x20     ITER        RW      0x0000      both     bits 2:0 number of passes minus one
+0x24     SLOTS       RO      0x0000      both     bits 15:0 slots finished since the core's reset
+0x3C     VERSION     RO      0x00010000  1.0      block version
+                             0x00010100  1.1      block version
+=======  ==========  ======  ==========  =======  ==================================================
 
 Registers 0x10 to 0x20 are the staging set. irq is high while any STATUS
-bit in 2:0 and its IRQ_EN bit are both set. Write strobes select bytes of
+bit in 2:0 (3:0 in release 1.1) and its IRQ_EN bit are both set. irq is
+driven from the STATUS and IRQ_EN flip-flops through gates only, so it
+follows them in the same aclk cycle. Write strobes select bytes of
 RW registers. A write to a read-only register has no effect and answers
 OKAY. An access to an address outside the map answers SLVERR and a read
 returns 0. Address bits 1:0 are ignored.
@@ -183,6 +190,18 @@ no effect, and only the core's acknowledge clears it. A staging write is
 refused whenever COMMIT is set in the cycle that the write takes effect,
 whatever its strobes. SLOTS counts the slots whose passes have finished,
 including a slot cut short by an a-priori error, and not a dropped slot.
+
+In release 1.1, TAKEN is set at the aclk edge at which the core's
+acknowledge clears COMMIT, which is the edge from which a read of CTRL
+returns COMMIT = 0. The builder takes a commit when it starts a slot
+(specification section 3.4). With the builder idle and the slot's bank
+free, TAKEN is set within 8 aclk cycles of the later of the slot's last tap
+transfer and last symbol transfer, with the AXI bus idle or busy. No access
+is needed for TAKEN or irq to rise. An acknowledge is not counted while the
+core is in reset, as in release 1.0, and COMMIT cleared by aresetn sets
+nothing. Software written for release 1.0 sees no new interrupt, because
+IRQ_EN bit 3 resets to 0. A handler that runs on TAKEN may write the next
+staging set at once, since COMMIT is already clear.
 
 4 Where Requests Meet
 =====================
@@ -197,7 +216,7 @@ AXI read and write accepted in the same aclk cycle     both complete; the read r
 write address and write data on different cycles       the write is accepted once both have arrived, in either order
 staging write while COMMIT is set                      refused with SLVERR; the staging set is unchanged
 write of 1 to COMMIT while it is set                   no effect; COMMIT stays set
-STATUS bit set by the core in the cycle that software  the bit stays set
+STATUS bit set by the core in the cycle that software  the bit stays set (TAKEN included, release 1.1)
 clears it
 tap transfer while the builder reads the tap SRAM      not possible; fe_tap_ready is low
 a-priori transfer while a pass reads the LLR SRAM      not possible; dec_apr_ready is low
@@ -207,6 +226,10 @@ slot start while COMMIT is set                         the staging set is copied
 slot start while aresetn clears a set COMMIT           the staging set is copied if the core still samples
                                                        COMMIT set at the slot start, and the most recent
                                                        set is used otherwise; either outcome is allowed
+acknowledge of a commit in the cycle of an aresetn     release 1.1: TAKEN reads 0 after the reset, and irq stays
+                                                       low; the acknowledge is not counted
+core reset while COMMIT is set                         release 1.1: TAKEN is not set, COMMIT stays set and the
+                                                       commit is taken at the first slot start after the reset
 =====================================================  ===========================================================
 
 5 Resets
@@ -240,13 +263,14 @@ cycle after both resets have ended.
 ====================  =========================================================================
 Reset                 What the other side sees
 ====================  =========================================================================
-rst_n alone           STATUS.CORE_RESET reads 1. Slots in flight are lost, and the core's shadow
+rst_n alone           STATUS.CORE_RESET reads 1. TAKEN (release 1.1) is not set by the reset. Slots in flight are lost, and the core's shadow
                       and most recent configuration return to the staging reset values. COMMIT
                       keeps its value, and a pending commit is taken at the first slot start
                       after the reset. The register file keeps its contents. Software commits
                       again after rst_n to apply its configuration.
 aresetn alone         The register file returns to its reset values and the core sees COMMIT
                       low. The core keeps running its slots with their shadow sets. Stream errors
-                      signalled during the reset are not recorded.
+                      signalled during the reset are not recorded, nor is an acknowledge (TAKEN
+                      in release 1.1).
 both                  Each side as above.
 ====================  =========================================================================

@@ -615,3 +615,95 @@ u_seq.commit_guard never set               matters only if a second slot start m
 g_lane[1] valid_pipe without reset         the 4-cycle minimum reset flushes the 3-stage pipe, and the first
                                            term of a group reloads the accumulators
 =========================================  ==================================================================
+
+11 Release 1.1
+==============
+
+11.1 Function
+-------------
+
+Release 1.1 adds an interrupt for the taken commit, so that software no
+longer polls CTRL.COMMIT before it writes the next staging set. STATUS
+bit 3 (TAKEN) is set by the core's acknowledge that clears COMMIT, IRQ_EN
+bit 3 enables it, irq covers STATUS bits 3:0, and VERSION reads
+0x00010100. The interface gives the register rows, the cases where
+requests meet and what each reset does, each row marked with the release
+that it applies to. Only the register file changes. No port, clock,
+memory or other unit changes, and the register file keeps its own aclk
+branch with no clock gate, so the new flip-flops are clocked in every
+aclk cycle and TAKEN is set with the bus idle.
+
+11.2 Form of the Change
+-----------------------
+
+Release 1.1 is an ECO on the routed 1.0 block. The 1.0 RTL, testbench,
+constraints and flow stay as they are, and make rebuilds and signs off
+the 1.0 database from them. The RTL and bench changes are patches in
+eco/ that make applies to a copy. The ECO stage then works on the 1.0
+database as follows.
+
+1. The patched copy is synthesized as 1.0 was. This netlist is the
+   reference for equivalence and nothing else.
+2. The patched register file is synthesized in its top level, with every
+   other unit a black box, so that registers and nets outside it keep
+   the names of the flat synthesis.
+3. eco/cones.py simulates this netlist and the 1.0 synthesized netlist
+   with the same 4,096 random values on every register, port and
+   black-box output of the same name. A net of the new logic whose values
+   equal those of a 1.0 net, and are not constant, is taken as that net.
+   A register whose data input changes its values, a new register and an
+   output whose values change are the changed roots, and their fan-in
+   cones are copied up to the matched nets. Equivalence at sign-off
+   proves the result.
+4. eco/edit.tcl locks every 1.0 cell, adds the copied cells, and
+   connects each changed root to its new cone ahead of any buffer that
+   repair put in front of it. The new registers are scan flip-flops. They
+   take the leaf clock net, the scan enable and the place in the chain of
+   the register file's flip-flop nearest to the new logic whose clock net
+   has room for them under the fanout limit of 8, so they join the aclk
+   chain on the register file's own clock branch. A 1.0 net that the new
+   loads take past a fanout of 8 gets a buffer for the new loads and the
+   nearest 1.0 loads.
+5. The new cells are legalized into free sites with every 1.0 cell
+   locked. Only new and touched nets lose their wires and are routed
+   again by incremental global and detailed routing.
+6. Every 1.0 net is set dont_touch, and the eco stage's one-corner rounds
+   (slow, fast, slow) extract and repair the block as for 1.0. They can
+   buffer and size only on the nets of the ECO and legalize only new
+   cells.
+
+11.3 Targets
+------------
+
+The ECO's own targets are goals of its sign-off configuration and derive
+from the change as follows.
+
+=================  ========  ====================================================================
+Figure             Bound     Derivation
+=================  ========  ====================================================================
+cells_added        at most   29 cells of new logic (27 gates and the 2 flip-flops), a tie cell
+                   60        for each flip-flop's reset pin, up to one fanout buffer for each
+                             of the new logic's 1.0 sources with a full net, and the repair
+                             rounds' buffers, which 1.0's own rounds kept to a few tens
+cells_moved        0         every 1.0 cell is locked through the ECO
+cells_removed      0         no 1.0 cell is removed, so the 2 gates that only fed the replaced
+                             logic stay in place with no load
+nets_rerouted      at most   the new and touched nets (77 in the edit of run 10) and as many
+                   160       again of neighbours that the detailed router rips up
+=================  ========  ====================================================================
+
+11.4 Verification
+-----------------
+
+The bench of release 1.1 is the 1.0 bench with the patch of eco/, and it
+runs on the patched copy, its synthesis and the ECO database's netlist.
+Its twelfth run, taken, covers TAKEN and irq after each commit is taken
+with early and late taps, with the bus idle and no error, a staging write
+from the handler, the clear, a clear in the cycle of the event, the reset
+value of IRQ_EN, no irq with IRQ_EN bit 3 clear, no TAKEN from aresetn or
+rst_n alone, an access in the first aclk cycle after each reset, and
+VERSION. Mutants and coverage run on the patched copy.
+
+A planted wiring slip in eco/edit.tcl, which has irq take IRQ_EN[2] in
+place of IRQ_EN[3], is a fault of the sign-off configuration and must
+fail equivalence.

@@ -256,6 +256,113 @@ dict for {edge count} $edge_count { note [format "    %-19s %4d" $edge $count] }
 dict for {layer count} $layer_count { note [format "    shapes on %-9s %4d" $layer $count] }
 
 # ------------------------------------------------------------------------------
+# Antenna data
+# ------------------------------------------------------------------------------
+
+# Entries of each pin as the abstract states them, keyed by gate, diff or
+# the kind and layer of a partial area
+set lef_antenna {}
+set handle [open $lef]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} continue
+    if {[regexp {^\s+ANTENNAPARTIAL(METAL|CUT)AREA ([0-9.]+) LAYER (\S+) ;$} $line -> kind value layer]} {
+        dict set lef_antenna $pin [list [string tolower $kind] $layer] $value
+    } elseif {[regexp {^\s+ANTENNA(GATE|DIFF)AREA ([0-9.]+) LAYER \S+ ;$} $line -> kind value]} {
+        dict set lef_antenna $pin [string tolower $kind] $value
+    }
+}
+close $handle
+
+# The same figures taken afresh from the final database with the odb API
+set database [file normalize $build_root/final/final.odb]
+set fresh {}
+set fresh_direction {}
+if {[catch {exec openroad -python -no_init -threads 1 -exit scripts/read_antenna.py $database 2>@1} output]} {
+    fail "the antenna figures could not be taken from $database: [lindex [split $output \n] end]"
+} else {
+    set handle [open $results/antenna.txt w]
+    puts $handle $output
+    close $handle
+    foreach line [split $output \n] {
+        if {![regexp {^antenna (\S+) (\S+) (\S+) (\S+)$} $line -> pin kind layer value]} continue
+        if {$kind eq "direction"} {
+            dict set fresh_direction $pin $value
+        } else {
+            dict set fresh $pin [expr {$kind in {gate diff} ? $kind : [list $kind $layer]}] $value
+        }
+    }
+}
+
+proc entry_name {figure} {
+    lassign $figure kind layer
+    switch $kind {
+        gate  { return ANTENNAGATEAREA }
+        diff  { return ANTENNADIFFAREA }
+        metal { return "ANTENNAPARTIALMETALAREA on $layer" }
+        cut   { return "ANTENNAPARTIALCUTAREA on $layer" }
+    }
+}
+
+# An input needs its gate area and an output its diffusion area, even where
+# the figure is zero. Every other entry must be there exactly where the
+# database gives a figure above zero. The abstract rounds to 0.0001 um2.
+set antenna_tolerance 0.0001
+set with_gate 0
+set with_diff 0
+foreach name [lsort -dictionary [dict keys $lef_pins]] {
+    if {![dict exists $fresh_direction $name]} {
+        if {[dict size $fresh_direction]} { fail "$name of the LEF is no port of $database" }
+        continue
+    }
+    set stated [expr {[dict exists $lef_antenna $name] ? [dict get $lef_antenna $name] : {}}]
+    set figures [dict get $fresh $name]
+    set needed [dict keys $stated]
+    lappend needed [expr {[dict get $lef_pins $name] eq "input" ? "gate" : "diff"}]
+    dict for {figure value} $figures { if {$value > 0} { lappend needed $figure } }
+    foreach figure [lsort -unique $needed] {
+        set value [expr {[dict exists $figures $figure] ? [dict get $figures $figure] : 0.0}]
+        if {![dict exists $stated $figure]} {
+            fail "$name has no [entry_name $figure], the final database gives [format %.4f $value]"
+        } elseif {abs([dict get $stated $figure] - $value) > $antenna_tolerance} {
+            fail "$name [entry_name $figure] is [dict get $stated $figure] in the LEF, [format %.4f $value] from the final database"
+        }
+    }
+    if {[dict exists $stated gate]} { incr with_gate }
+    if {[dict exists $stated diff]} { incr with_diff }
+}
+
+# Largest figures, the top five pins by gate, diffusion and metal area
+set totals {}
+dict for {name figures} $fresh {
+    set metal 0.0
+    set cut   0.0
+    set top   {- 0.0}
+    dict for {figure value} $figures {
+        lassign $figure kind layer
+        if {$kind eq "cut"} {
+            set cut [expr {$cut + $value}]
+        } elseif {$kind eq "metal"} {
+            set metal [expr {$metal + $value}]
+            if {$value > [lindex $top 1]} { set top [list $layer $value] }
+        }
+    }
+    lappend totals [list $name [dict get $fresh_direction $name] [dict get $figures gate] [dict get $figures diff] $metal $cut {*}$top]
+}
+set shown {}
+foreach column {2 3 4} {
+    foreach row [lrange [lsort -real -decreasing -index $column $totals] 0 4] { dict set shown [lindex $row 0] $row }
+}
+
+note ""
+note "Antenna data (um2, from $database)"
+note "  signal pins           [dict size $lef_pins], [format "%d with ANTENNAGATEAREA, %d with ANTENNADIFFAREA" $with_gate $with_diff]"
+note [format "  %-18s %-9s %8s %8s %9s %7s   %s" pin direction gate diffusion metal cut "largest layer"]
+foreach row [lsort -real -decreasing -index 4 [dict values $shown]] {
+    lassign $row name direction gate diff metal cut layer area
+    note [format "  %-18s %-9s %8.4f %8.4f %9.4f %7.4f   %s %.4f" $name $direction $gate $diff $metal $cut $layer $area]
+}
+
+# ------------------------------------------------------------------------------
 # Liberty
 # ------------------------------------------------------------------------------
 
