@@ -635,13 +635,16 @@ eco-clock-balance: $(ECO_GDS)
 	    $(if $(ECO_SPEF_SLOW),-s $(ECO_SPEF_SLOW) -f $(ECO_SPEF_FAST)) $(ECO_FINAL)
 
 # The ECO leaves the grid as it is, so the committed feed points must match
-# the grid of the ECO layout too.
+# the grid of the ECO layout too. The header names the stage, so only the
+# points are compared.
 eco-power-sources: $(ECO_GDS)
 	@mkdir -p $(ECO_ROOT)/power
 	POWER_ODB=$(ECO_FINAL) POWER_SOURCES=$(ECO_ROOT)/power/$(DESIGN).sources.toml \
 	    openroad -no_init -threads 1 -exit scripts/power_sources.tcl > $(ECO_ROOT)/power/sources.log 2>&1 \
 	    || (tail -20 $(ECO_ROOT)/power/sources.log; exit 1)
-	@if ! diff $(POWER_SOURCES) $(ECO_ROOT)/power/$(DESIGN).sources.toml > $(ECO_ROOT)/power/sources.diff; then \
+	@grep -v '^#' $(POWER_SOURCES) > $(ECO_ROOT)/power/committed.points
+	@grep -v '^#' $(ECO_ROOT)/power/$(DESIGN).sources.toml > $(ECO_ROOT)/power/eco.points
+	@if ! diff $(ECO_ROOT)/power/committed.points $(ECO_ROOT)/power/eco.points > $(ECO_ROOT)/power/sources.diff; then \
 	    head -20 $(ECO_ROOT)/power/sources.diff; echo "$(POWER_SOURCES) does not match the grid of $(ECO_FINAL)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
@@ -682,3 +685,11 @@ eco-read-views: eco-views
 	@sed -n '/^Antenna data/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
 	@sed -n '/^Sample ports/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
 	@tail -1 $(ECO_VIEWS)/read_back.rpt
+
+# The cells that the ECO added, drawn apart on the 1.1 layout around them
+.PHONY: eco-image
+eco-image: $(ECO_GDS)
+	tr '\n' ',' < $(ECO_ROOT)/final/lefs.txt | sed 's/,$$//' > $(ECO_ROOT)/final/lefs_list.txt
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(ECO_ROOT)/final/final.def \
+	    -rd base_def=$(BUILD_ROOT)/final/final.def -rd lefs=$(ECO_ROOT)/final/lefs_list.txt \
+	    -rd image=$(ECO_ROOT)/final/eco_cells.png

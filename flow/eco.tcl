@@ -129,7 +129,7 @@ proc buffer_far_pins {report round} {
             set step [expr {45.0 * $units * ([$inst getOrient] eq "MX" ? 1 : -1)}]
             lassign [$iterm getAvgXY] - pin_x pin_y
             set kind [expr {[$iterm isInputSignal] ? "input" : "output"}]
-            dict lappend groups [list [$net getName] $name $kind $step] [list $iterm $pin_x $pin_y]
+            dict lappend groups [list [$net getName] $name $kind $step] [list $iterm $pin_x $pin_y [$inst getName]/$pin]
             continue
         }
         lassign [$driver getAvgXY] - driver_x driver_y
@@ -137,7 +137,8 @@ proc buffer_far_pins {report round} {
             if {$load eq $driver || [[$load getInst] isDoNotTouch]} continue
             lassign [$load getAvgXY] - x y
             if {[expr {abs($x - $driver_x) + abs($y - $driver_y)}] > 150 * $units} {
-                dict lappend groups [list [$net getName] [[$driver getInst] getName] driver 0] [list $load $driver_x $driver_y]
+                set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+                dict lappend groups [list [$net getName] [[$driver getInst] getName] driver 0] [list $load $driver_x $driver_y $load_name]
             }
         }
     }
@@ -148,7 +149,11 @@ proc buffer_far_pins {report round} {
     dict for {key pins} $groups {
         lassign $key net_name - kind step
         set net [$block findNet $net_name]
-        set pins [lsort -unique -index 0 $pins]
+
+        # The loads are taken in the order of their names. A handle holds the
+        # object's address, which changes from run to run, so sorting by it
+        # gave each buffer a different share of a net's loads in each run.
+        set pins [lsort -unique -index 3 $pins]
         for {set first 0} {$first < [llength $pins]} {incr first 8} {
             set group [lrange $pins $first [expr {$first + 7}]]
             set buffer [odb::dbInst_create $block $master far_buffer_${round}_$count]
