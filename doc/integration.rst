@@ -180,7 +180,7 @@ two rectangles, and the obstructions on Metal1 to TopMetal1 cover the same
 two rectangles, so the notch (919.20 x 737.10 um at the upper right) is free
 on every layer and TopMetal2 is free over the whole block. The signal pins
 lie on Metal2 and Metal3 in run 09, and VDD and VSS are the TopMetal1 straps
-of section 3. The abstract carries no antenna data.
+of section 3.
 
 The SDC files hold the block's constraints as the timer holds them after
 reading them on the routed block. Every port budget counts from the clock
@@ -229,6 +229,64 @@ model. At dec_apr_data[0] at the slow corner the model's setup time is
 block's own derated analysis gives (run 09).
 Section 7 shows what this costs at the sampled ports.
 
+6.2 Antenna Data
+----------------
+
+Every signal pin of the abstract carries the antenna data of its net
+inside the block in LEF 5.8 syntax, so that the chip's antenna check can
+add the block's share to its own wires. ``make views`` writes the entries
+from the final database and from the kit's cell and SRAM LEF, after
+write_abstract_lef, which writes none.
+
+- An input states ANTENNAGATEAREA under ANTENNAMODEL OXIDE1. This is the sum
+  of the gate areas that the cell LEF gives every cell input on the net.
+  It also states ANTENNADIFFAREA where antenna diodes (sg13g2_antennanp)
+  sit on the net.
+- An output states ANTENNADIFFAREA, the diffusion area of its driver's
+  output pin in the cell LEF. It states ANTENNAGATEAREA only where cell
+  inputs share the net, which no output does on the run-09 layout.
+- ANTENNAPARTIALMETALAREA gives the net's metal on each layer. This
+  covers the pin, every routed segment with its end extensions, the
+  router's patches and the enclosures of every via, and overlapping shapes
+  are counted once. ANTENNAPARTIALCUTAREA gives the via cuts on each cut
+  layer.
+
+The gate and diffusion entries name the layer of the block's pin, as the
+kit's cells and SRAMs do. The figures are in um2, rounded to 0.0001 um2.
+Note that the metal figures cover the whole net on each layer, including
+metal that joins the pin only through a higher layer. The chip's check
+therefore sees at least the real area, which keeps it on the safe side.
+
+On the run-09 layout, 174 of the 184 inputs have gate areas from 0.1092 to
+4.3524 um2 (clk), and 21 of them also carry the diffusion of one or two
+diodes. The 79 outputs have diffusion areas of 1.4136 um2 (sg13g2_buf_4)
+or 0.7086 um2 (sg13g2_buf_1). Ten AXI4-Lite inputs (s_axi_araddr[1:0],
+s_axi_awaddr[1:0], s_axi_arprot[2:0] and s_axi_awprot[2:0]) are connected
+to no cell. Each of them states a gate area of 0 and only its 0.2 um2 pin
+as metal. The median net has 4.4 um2 of metal.
+
+The table below lists every pin that is among the five largest in gate,
+diffusion or metal area on the run-09 layout, in um2, as the read-back prints them.
+Metal is the sum over Metal1 to Metal5, and cut is the sum over Via1 to
+Via4.
+
+================  =========  ======  =========  ========  ======  ==================
+Pin               Direction  Gate    Diffusion  Metal     Cut     Largest layer
+================  =========  ======  =========  ========  ======  ==================
+aclk              input      0.3146  0          324.7255  0.5415  Metal2, 163.2734
+clk               input      4.3524  0          270.3858  0.7942  Metal2, 143.6025
+scan_out[6]       output     0       1.4136     216.1535  0.1805  Metal3, 167.5400
+fe_sym_data[16]   input      0.3146  2.0154     194.4003  0.2527  Metal2, 100.7375
+scan_out[5]       output     0       1.4136     193.2495  0.1805  Metal3, 136.5320
+fe_tap_data[33]   input      0.1092  4.0308     104.2591  0.3249  Metal3, 95.9290
+dec_apr_data[0]   input      0.3146  4.0308     95.9681   0.3249  Metal4, 86.4100
+dec_apr_data[1]   input      0.3146  4.0308     90.6691   0.3249  Metal4, 83.0308
+dec_apr_data[3]   input      0.3146  2.0154     88.6154   0.2166  Metal4, 75.4060
+dec_apr_data[2]   input      0.3146  2.0154     85.1404   0.2166  Metal4, 78.3460
+fe_sym_valid      input      0.7254  0          4.6268    0.0722  Metal3, 3.5810
+aresetn           input      0.3146  0          1.9259    0.0361  Metal2, 1.8650
+================  =========  ======  =========  ========  ======  ==================
+
 7 Read-back
 ===========
 
@@ -239,6 +297,16 @@ views/read_back.rpt and fails on any missing file or mismatch.
 ``make read-views-broken`` gives it an abstract without the pin
 dec_apr_data[0], and passes only if the read-back fails on it (263 signal
 pins in the Liberty models and the netlist against 262 in the LEF).
+
+The read-back also takes the antenna figures of every port afresh from the
+final database, in a session of its own that reads the cells' areas
+through OpenROAD's database interface instead of the LEF text. It fails
+where an input has no ANTENNAGATEAREA, an output has no ANTENNADIFFAREA,
+an entry is missing for a figure above zero, or a value differs from the
+database by more than 0.0001 um2. ``make read-views-antenna-broken`` gives
+it one abstract in which dec_apr_data[0] has no ANTENNAGATEAREA and one in
+which that entry is 0.1000 um2. It passes only if the read-back rejects
+both for that entry and nothing else.
 
 The views are read as follows:
 
@@ -274,6 +342,8 @@ SPEF against sign-off's extraction          equal, C_UNIT 1.12 and 0.88
 GDS top cell                                batumira_jd, the only top cell
 GDS bounding box                            (0, 0) to (2,298.24, 1,640.52) um
 GDS polygons in the notch                   0
+LEF antenna data                            263 pins equal to the database, 184 with
+                                            ANTENNAGATEAREA, 100 with ANTENNADIFFAREA
 ==========================================  ==========================================
 
 The wrapper's ports carry the budgets of the functional SDC, counted from
@@ -314,7 +384,7 @@ The following are not checked by the read-back:
 - scan shift timing at the chip, for which no model exists
 - the GDS against the LEF pins, and the layout rules, which sign-off checks
 - the SPEF read on the netlist at the chip
-- antenna data and power data, which the views do not carry
+- power data, which the views do not carry
 
 The read-back needs the sign-off command's results of the same layout, so
 sign-off runs first on a new layout.

@@ -174,7 +174,8 @@ Offset   Name        Access  Reset       Release  Fields
                              0x00010100  1.1      block version
 =======  ==========  ======  ==========  =======  ==================================================
 
-Registers 0x10 to 0x20 are the staging set. irq is high while any STATUS
+Registers 0x10 to 0x20 are the staging set. A write to STATUS clears the
+bits that it writes as 1 only with the strobe of byte 0 set. irq is high while any STATUS
 bit in 2:0 (3:0 in release 1.1) and its IRQ_EN bit are both set. irq is
 driven from the STATUS and IRQ_EN flip-flops through gates only, so it
 follows them in the same aclk cycle. Write strobes select bytes of

@@ -568,6 +568,7 @@ reset_min        minimum-length resets alone and together from random state
 axi              register map, strobes, errors, same-cycle read and write
 p8               eight passes of one slot, then the single pass of case rnd, in which
                  most LLR products lie one or two LSBs below their rounding point
+taken            release 1.1 only: STATUS.TAKEN and irq, section 11.4
 ===============  ==================================================================
 
 The project's own checks cover what the sign-off command does not judge.
@@ -697,12 +698,37 @@ nets_rerouted      at most   the new and touched nets (77 in the edit of run 10)
 
 The bench of release 1.1 is the 1.0 bench with the patch of eco/, and it
 runs on the patched copy, its synthesis and the ECO database's netlist.
-Its twelfth run, taken, covers TAKEN and irq after each commit is taken
-with early and late taps, with the bus idle and no error, a staging write
-from the handler, the clear, a clear in the cycle of the event, the reset
-value of IRQ_EN, no irq with IRQ_EN bit 3 clear, no TAKEN from aresetn or
-rst_n alone, an access in the first aclk cycle after each reset, and
-VERSION. Mutants and coverage run on the patched copy.
+Its twelfth run, taken, covers the following:
+
+- TAKEN and irq after each commit is taken, with the taps last, the
+  symbols last, a slot's symbols early behind a busy builder and its taps
+  early behind a bank in use (taps cannot arrive while the builder reads
+  the tap SRAM, since fe_tap_ready is low then);
+- irq within 8 aclk cycles of the last transfer with no AXI access at all
+  (3 measured), and every read of CTRL and STATUS on either side of the
+  edge that sets TAKEN;
+- a staging write from the handler, answered OKAY and applied;
+- the clear by a write of 1 to bit 3, writes that leave it set, and a
+  clear swept around the event, in whose cycle the set wins;
+- IRQ_EN's reset value, bit 3 written and read back, and no irq with bit 3
+  clear while TAKEN is set;
+- no TAKEN from rst_n in mid-slot with COMMIT set, from aresetn alone
+  clearing a set COMMIT, or from aresetn at 12 clk offsets around the
+  acknowledge;
+- an access in the first aclk cycle after rst_n alone and after aresetn
+  alone, and VERSION.
+
+The 1.0 runs check TAKEN where their commits set it and VERSION as
+0x00010100. The twelve runs take 5.0 s. Against the 1.0 RTL the taken run
+fails with 10 errors, the first being VERSION. Mutants and coverage run on
+the patched copy: 93.3% of all mutants and 85% in control logic, 99.68%
+of lines and 98.32% of branches. The survivors are the four of section 10
+other than the filter drain mutant, and one in the
+register file: axi_in_reset held at 0 in the register file changes
+nothing at the ports, because the core takes a commit only while it sees
+COMMIT set, and aresetn clears COMMIT in the same cycle that it sets
+axi_in_reset. It was probed with stream errors and acknowledges swept
+across short and long aresetn pulses and 30 seeds of reset_min.
 
 A planted wiring slip in eco/edit.tcl, which has irq take IRQ_EN[2] in
 place of IRQ_EN[3], is a fault of the sign-off configuration and must
