@@ -155,21 +155,21 @@ and the tests or runs that cover them are below.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
 ====  ==========================================================  ========  ======================================================  ============================================  ========
-E1    If the ECO configuration judged a resynthesis of the        high      The final netlist is written from the ECO database      sign-off checks equiv, gatesim, lvs on the    E1_STATUS
+E1    If the ECO configuration judged a resynthesis of the        high      The final netlist is written from the ECO database      sign-off checks equiv, gatesim, lvs on the    passed  
       patched copy, a wiring slip in the ECO script (irq                    and every check judges it. The patched copy's           ECO database, run 10; the planted fault
       taking IRQ_EN[2] for IRQ_EN[3]) would pass, and LVS and               synthesis is only the reference for equivalence, and    ``irq_enable_slip`` fails equivalence
       the SPEF would not match that netlist.                                the new logic comes from a synthesis of the patched
                                                                             register file.
-E2    New flip-flops behind a gate enabled only by 1.0 load       high      The register file has no gate, so the new flip-flops    bench run ``taken``: irq rises with the bus   E2_STATUS
+E2    New flip-flops behind a gate enabled only by 1.0 load       high      The register file has no gate, so the new flip-flops    bench run ``taken``: irq rises with the bus   passed  
       conditions are not clocked at a slot end with the bus                 take a leaf net of its own aclk branch.                 idle and no error
       idle, and the interrupt rises only at a later access.
-E3    A slot-done bit does not make the staging set writable:     medium    The new bit is TAKEN, set by the acknowledge that       bench run ``taken``: early and late taps,     E3_STATUS
+E3    A slot-done bit does not make the staging set writable:     medium    The new bit is TAKEN, set by the acknowledge that       bench run ``taken``: early and late taps,     passed  
       with late taps a handler run on slot-done writes while                clears COMMIT. SLOTS stays the slot count.              a staging write from the handler, no TAKEN
       COMMIT is still set and gets SLVERR.                                                                                          from aresetn or rst_n
-E4    Legalizing repair buffers after the ECO moves 1.0 cells,    medium    Every 1.0 cell is locked before the ECO and every 1.0   sign-off checks frozen (placement) and        E4_STATUS
+E4    Legalizing repair buffers after the ECO moves 1.0 cells,    medium    Every 1.0 cell is locked before the ECO and every 1.0   sign-off checks frozen (placement) and        passed  
       and the frozen placement and cells-moved goal fail; the               net is dont_touch in the repair rounds, so buffers go   slack at both corners in both modes, goal
       new scan hops are hold-critical at the fast corner.                   only in free sites. The rounds run slow, fast, slow.    cells_moved = 0, run 10
-E5    Stitching the new flops into the chain that passes          low       The new flops join the aclk chain behind a flop of the  ``make eco-scan-shift`` on the ECO netlist    E5_STATUS
+E5    Stitching the new flops into the chain that passes          low       The new flops join the aclk chain behind a flop of the  ``make eco-scan-shift`` on the ECO netlist    passed  
       nearest could put them in a clk chain under the notch,                register file, on that flop's leaf clock net.           (chain 7 with 200 flops), run 10
       mixing clocks in a chain.
 ====  ==========================================================  ========  ======================================================  ============================================  ========

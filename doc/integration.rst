@@ -406,3 +406,89 @@ SRAM timing                     the kit's Liberty views of the macros at each co
 SRAM layout                     abstract views, black boxes in LVS
 ==============================  ====================================================
 
+
+9 Release 1.1
+=============
+
+Release 1.1 is an ECO of release 1.0 that adds the interrupt for a taken
+commit (specification section 11). The macro keeps its name, outline,
+pins, pin order, supply straps and the place of every 1.0 cell, so a chip
+floorplan made for 1.0 takes 1.1 unchanged.
+
+The ECO starts from the 1.0 database that make rebuilds from the 1.0
+sources. Since commit e30d002 every stage repeats exactly at a fixed thread
+count (two whole eco stages from one routed database gave byte-equal
+databases). Before it, the eco stage shared a net's far loads among its
+buffers in an order taken from the objects' memory addresses, so the
+database of the 1.0 release (run 09, 37,992 cells) differs from the one
+that make now rebuilds (37,990 cells) by two antenna diodes, with the same
+timing figures. The 1.1 views are therefore to be used with the 1.1 GDS,
+never mixed with the 1.0 views.
+
+9.1 For Chip Software
+---------------------
+
+The register changes are below (interface section 3). Software written for
+1.0 runs unchanged on 1.1 and sees no new interrupt, because IRQ_EN bit 3
+resets to 0.
+
+=========  =====================  ==========================================
+Register   Release 1.0            Release 1.1
+=========  =====================  ==========================================
+STATUS     bits 2:0 errors, bit   bit 3 TAKEN (RW1C): set by the edge at
+           8 CORE_RESET           which the core's acknowledge clears COMMIT
+IRQ_EN     bits 2:0, reset 0x7    bits 3:0, reset 0x7
+irq        STATUS[2:0] enabled    STATUS[3:0] enabled
+VERSION    0x00010000             0x00010100
+=========  =====================  ==========================================
+
+A driver that enables bit 3 can write the next staging set in the handler
+of TAKEN, since COMMIT is clear by then, and clears TAKEN by writing 0x8 to
+STATUS with the strobe of byte 0. With the builder idle, TAKEN is set
+within 8 aclk cycles of the slot's last tap or symbol transfer, whichever
+comes later.
+
+9.2 For Chip Integration
+------------------------
+
+The views of 1.1 are built by ``make eco-views`` with the generators of
+1.0 and read back by ``make eco-read-views``, under the same file names
+in build/batumira_jd_eco/views. The following differ from 1.0.
+
+====================================  ==================================================
+Item                                  Release 1.1
+====================================  ==================================================
+irq                                   driven through new gates and a new buffer from
+                                      the STATUS and IRQ_EN flip-flops; its output
+                                      figures are in the 1.1 Liberty models
+scan chain 7 (aclk)                   200 flip-flops (198 in 1.0): the two new
+                                      registers follow u_regs.w_data[20]_reg
+cells                                 38,026 placed, 34 more than 1.0, none of 1.0
+                                      moved or removed (run 10)
+other ports, clocks, supply, IR       as in 1.0 (section 9.3 gives the figures)
+====================================  ==================================================
+
+9.3 Figures
+-----------
+
+The figures of both layouts come from run 10, in which 1.0 was rebuilt
+and signed off and 1.1 was built on it and signed off.
+
+====================================  ====================  ====================
+Figure                                1.0 (run 10)          1.1 (run 10)
+====================================  ====================  ====================
+setup WNS, func, slow                 +0.159 ns             +0.159 ns
+hold WNS, func, slow / fast           +0.047 / +0.032 ns    +0.047 / +0.031 ns
+setup WNS, shift, slow                +3.959 ns             +3.514 ns
+clock insertion clk / aclk, slow      2.066 / 2.115 ns      2.070 / 2.114 ns
+aclk minus clk, slow / fast           +49 / -23 ps          +45 / -25 ps
+port-register skew, clk, slow         260 ps                261 ps
+static IR drop, VDD / VSS             0.088% / 0.083%       0.088% / 0.083%
+power, workload, typical (est.)       50.43 mW              50.44 mW
+scan chain 7                          198 flip-flops        200 flip-flops
+====================================  ====================  ====================
+
+The read-back of the 1.1 views gave s_axi_rdata[0] 3.435 ns clock to
+output at the slow corner (3.398 ns in 1.0), within 0.02 ns of sign-off.
+The 1.1 abstract's antenna data equal the 1.1 database for all 263
+pins.

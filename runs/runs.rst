@@ -38,6 +38,9 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 09    f02327b, frozen      global route  -0.708     -23.27      -0.036     0         --     --            --
 09    f02327b, frozen      eco           +0.159     0.000       +0.032     --        0      --            --
 09    f02327b, frozen      sign-off      +0.159     0.000       +0.032     0         0      37,992        0.619
+10    eac85e4, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
+10    eac85e4, 1.1 ECO     eco           +0.159     0.000       +0.031     --        0      --            --
+10    eac85e4, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -47,3 +50,6 @@ is the groute stage's estimate from the placed database, and that of run
 repair buffers, and area is the
 standard-cell area in mm\ :sup:`2` (0.665 for run 01 is the scan-replaced
 area at the floorplan).
+
+Run 10 rebuilt 1.0 and built release 1.1 on it in one ``make signoff``.
+Its 1.1 eco row is the last report of the ECO's repair rounds.
