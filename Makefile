@@ -173,7 +173,10 @@ SIGNOFF_RESULTS ?= build/signoff/$(DESIGN)
 $(STAMPS)/extract.sha: $(FINAL_ODB) flow/setup.tcl flow/extract.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/views.sha: $(FINAL_ODB) flow/setup.tcl flow/views.tcl flow/timing_model.tcl \
+$(STAMPS)/views.sha: $(FINAL_ODB) flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+$(STAMPS)/models.sha: $(FINAL_ODB) flow/setup.tcl flow/power_model.tcl flow/timing_model.tcl \
         constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 
@@ -199,18 +202,57 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha $(VIEWS)/$(DESIGN)_slow.spef
 	VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(@D)/views_shift.log 2>&1 \
 	    || (tail -20 $(@D)/views_shift.log; exit 1)
 
-# Each corner's model has a session of its own, with only that corner loaded.
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).lef
-	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(@D)/timing_model_$*.log 2>&1 \
-	    || (tail -20 $(@D)/timing_model_$*.log; exit 1)
+# The Liberty models of each mode and corner. Power comes first, from the
+# workload activity in sign-off's results. Each characterization point is
+# then timed in a session of its own with one corner loaded, MODEL_JOBS at
+# a time, and each pair of libraries is written from its points.
+MODEL_POINTS  := nominal clock16 clock8 clock2 data16 data8 data2 data1
+MODEL_JOBS    ?= 4
+MODEL_THREADS ?= 2
+MODELS        := $(foreach corner,slow fast,$(foreach mode,func shift,$(if $(filter func,$(mode)),,$(mode)_)$(corner)))
+MODEL_FILES    = $(foreach model,$(MODELS),$(1)/$(DESIGN)_$(model).lib $(1)/$(DESIGN)_$(model)_min.lib)
+
+# $(call write_models,BUILD_FOLDER,SIGNOFF_RESULTS)
+define write_models
+	@mkdir -p $(1)/views/measure
+	@for corner in slow fast typ; do \
+	    BUILD_ROOT=$(1) VIEW_CORNER=$$corner SIGNOFF_RESULTS=$(2) $(OPENROAD) flow/power_model.tcl \
+	        > $(1)/views/power_$$corner.log 2>&1 || { tail -20 $(1)/views/power_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do for corner in slow fast; do for point in $(MODEL_POINTS); do \
+	    echo $$mode $$corner $$point; \
+	done; done; done | xargs -P $(MODEL_JOBS) -n 3 sh -c 'BUILD_ROOT=$(1) THREADS=$(MODEL_THREADS) VIEW_STEP=measure \
+	    VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_POINT=$$2 openroad -no_init -threads $(MODEL_THREADS) -exit flow/timing_model.tcl \
+	    > $(1)/views/measure/$$0_$$1_$$2.log 2>&1 || { tail -20 $(1)/views/measure/$$0_$$1_$$2.log; exit 255; }'
+	@for mode in func shift; do for corner in slow fast; do \
+	    BUILD_ROOT=$(1) VIEW_STEP=write VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_init -no_splash -exit flow/timing_model.tcl \
+	        > $(1)/views/model_$${mode}_$$corner.log 2>&1 || { tail -20 $(1)/views/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+endef
+
+$(VIEWS)/$(DESIGN)_slow.lib: $(STAMPS)/models.sha $(VIEWS)/$(DESIGN)_slow.spef
+	$(call write_models,$(BUILD_ROOT),$(SIGNOFF_RESULTS))
+$(filter-out $(VIEWS)/$(DESIGN)_slow.lib,$(call MODEL_FILES,$(VIEWS))): $(VIEWS)/$(DESIGN)_slow.lib
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_shift.sdc
+views: $(VIEWS)/$(DESIGN).gds $(call MODEL_FILES,$(VIEWS)) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_shift.sdc
 
 READ_BACK := $(VIEWS)/read_back
+READ_RUNS := $(foreach step,block chip,$(foreach mode,func shift,$(foreach corner,slow fast,$(step) $(mode) $(corner))))
+
+# $(call read_timing,BUILD_FOLDER,SIGNOFF_RESULTS,READ_BACK) times every port
+# of the block as sign-off does and of its models as the chip does, in each
+# mode and at each corner.
+define read_timing
+	@mkdir -p $(3)
+	@echo $(READ_RUNS) | xargs -P $(MODEL_JOBS) -n 3 sh -c 'if [ $$0 = block ]; \
+	    then tool="openroad -no_init -threads $(MODEL_THREADS) -exit"; else tool="sta -no_init -no_splash -exit"; fi; \
+	    BUILD_ROOT=$(1) SIGNOFF_RESULTS=$(2) READ_BACK=$(3) THREADS=$(MODEL_THREADS) READ_STEP=$$0 READ_MODE=$$1 \
+	    READ_CORNER=$$2 $$tool scripts/read_timing.tcl > $(3)/$$0_$$1_$$2.log 2>&1 || { tail -20 $(3)/$$0_$$1_$$2.log; exit 255; }'
+endef
 
 # The views are read as the chip reads them and set beside sign-off's
 # extraction and timing in SIGNOFF_RESULTS. The netlist is linked in a
@@ -219,15 +261,71 @@ read-views: views
 	@mkdir -p $(READ_BACK)
 	READ_STEP=netlist $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/netlist.log 2>&1 \
 	    || (tail -20 $(READ_BACK)/netlist.log; exit 1)
+	$(call read_timing,$(BUILD_ROOT),$(SIGNOFF_RESULTS),$(READ_BACK))
 	SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/macro.log 2>&1 \
 	    || (tail -40 $(READ_BACK)/macro.log; exit 1)
 	@sed -n '/^Antenna data/,/^$$/p' $(VIEWS)/read_back.rpt
-	@sed -n '/^Sample ports/,/^$$/p' $(VIEWS)/read_back.rpt
+	@sed -n '/^Models against sign-off/,/^$$/p' $(VIEWS)/read_back.rpt
+	@sed -n '/^Power/,/^$$/p' $(VIEWS)/read_back.rpt
 	@tail -1 $(VIEWS)/read_back.rpt
 
+# $(call read_damaged,CASE,MODE,CORNER,FAILURE) reads back the models in
+# READ_BACK/CASE, where one mode and corner is damaged, beside the good
+# read-back's other results, and passes only if the read-back fails with
+# FAILURE and nothing else.
+define read_damaged
+	@for model in $(MODELS); do for file in $(DESIGN)_$$model.lib $(DESIGN)_$${model}_min.lib; do \
+	    [ -f $(READ_BACK)/$(1)/$$file ] || cp $(VIEWS)/$$file $(READ_BACK)/$(1)/; \
+	done; done
+	cp $(READ_BACK)/*.tsv $(READ_BACK)/netlist.txt $(READ_BACK)/netlist.log $(READ_BACK)/$(1)/
+	READ_STEP=chip READ_MODE=$(2) READ_CORNER=$(3) READ_MODELS=$(READ_BACK)/$(1) READ_BACK=$(READ_BACK)/$(1) \
+	    SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) sta -no_init -no_splash -exit scripts/read_timing.tcl \
+	    > $(READ_BACK)/$(1)/chip.log 2>&1 || (tail -20 $(READ_BACK)/$(1)/chip.log; exit 1)
+	@if READ_MODELS=$(READ_BACK)/$(1) READ_BACK=$(READ_BACK)/$(1) READ_REPORT=$(READ_BACK)/$(1)/read_back.rpt \
+	    SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/$(1)/macro.log 2>&1; then \
+	    echo "read_views passed the $(1) case"; exit 1; fi
+	@grep -E '$(4)' $(READ_BACK)/$(1)/read_back.rpt | head -5
+	@if grep '^FAIL' $(READ_BACK)/$(1)/read_back.rpt | grep -v -E '$(4)'; then \
+	    echo "read_views failed the $(1) case for more than its damage"; exit 1; fi
+endef
+
+.PHONY: read-views-derate-broken read-views-power-broken read-views-scan-broken
+
+# The read-back must reject a functional slow model written without the
+# derates in its checks.
+read-views-derate-broken: read-views
+	@rm -rf $(READ_BACK)/derate
+	@mkdir -p $(READ_BACK)/derate
+	VIEW_STEP=write VIEW_MODE=func VIEW_CORNER=slow VIEW_DERATE=0 VIEW_OUTPUT=$(READ_BACK)/derate \
+	    VIEW_MEASURED=$(VIEWS)/measure VIEW_POWER=$(VIEWS) sta -no_init -no_splash -exit flow/timing_model.tcl \
+	    > $(READ_BACK)/derate/model.log 2>&1 || (tail -20 $(READ_BACK)/derate/model.log; exit 1)
+	$(call read_damaged,derate,func,slow,^FAIL func slow .* optimistic)
+
+# The read-back must reject a functional slow model without its leakage and
+# internal power.
+read-views-power-broken: read-views
+	@rm -rf $(READ_BACK)/power
+	@mkdir -p $(READ_BACK)/power
+	@for file in $(DESIGN)_slow.lib $(DESIGN)_slow_min.lib; do \
+	    sed -e '/cell_leakage_power/d' -e '/internal_power () {/,/^      }$$/d' $(VIEWS)/$$file > $(READ_BACK)/power/$$file; \
+	    if cmp -s $(VIEWS)/$$file $(READ_BACK)/power/$$file; then echo "no power data found in $$file"; exit 1; fi; \
+	done
+	$(call read_damaged,power,func,slow,^FAIL func slow power)
+
+# The read-back must reject a shift slow model without the pin scan_in[3].
+read-views-scan-broken: read-views
+	@rm -rf $(READ_BACK)/scan
+	@mkdir -p $(READ_BACK)/scan
+	@for file in $(DESIGN)_shift_slow.lib $(DESIGN)_shift_slow_min.lib; do \
+	    sed '/^      pin ("scan_in\[3\]") {$$/,/^      }$$/d' $(VIEWS)/$$file > $(READ_BACK)/scan/$$file; \
+	    if cmp -s $(VIEWS)/$$file $(READ_BACK)/scan/$$file; then echo "no pin scan_in[3] found in $$file"; exit 1; fi; \
+	done
+	$(call read_damaged,scan,shift,slow,^FAIL.*(scan_in\[3\]|Liberty shift_slow(_min)? has 262 signal pins))
+
 # The read-back must reject an abstract without the pin dec_apr_data[0].
-read-views-broken: views
+read-views-broken: read-views
 	@mkdir -p $(READ_BACK)/broken
+	cp $(READ_BACK)/*.tsv $(READ_BACK)/broken/
 	sed '/^  PIN dec_apr_data\[0\]$$/,/^  END dec_apr_data\[0\]$$/d' $(VIEWS)/$(DESIGN).lef > $(READ_BACK)/broken/$(DESIGN).lef
 	@if cmp -s $(VIEWS)/$(DESIGN).lef $(READ_BACK)/broken/$(DESIGN).lef; then echo "no pin found to remove"; exit 1; fi
 	READ_STEP=netlist READ_BACK=$(READ_BACK)/broken $(OPENROAD) scripts/read_views.tcl \
@@ -243,8 +341,9 @@ read-views-broken: views
 # ANTENNAGATEAREA, and one where that entry is 0.1000 um2.
 ANTENNA_PIN := dec_apr_data\[0\]
 
-read-views-antenna-broken: views
+read-views-antenna-broken: read-views
 	@mkdir -p $(READ_BACK)/antenna
+	cp $(READ_BACK)/*.tsv $(READ_BACK)/antenna/
 	sed '/^  PIN $(ANTENNA_PIN)$$/,/^  END $(ANTENNA_PIN)$$/{/ANTENNAGATEAREA/d}' $(VIEWS)/$(DESIGN).lef \
 	    > $(READ_BACK)/antenna/missing.lef
 	sed '/^  PIN $(ANTENNA_PIN)$$/,/^  END $(ANTENNA_PIN)$$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 0.1000/' \
@@ -658,7 +757,7 @@ ECO_READ_BACK := $(ECO_VIEWS)/read_back
 
 # The same generators as for 1.0, on the ECO database, in the same order of
 # sessions: extraction, abstract with netlist and functional SDC, the scan
-# shift SDC, and one Liberty model for each corner.
+# shift SDC, and the Liberty models with their power figures.
 eco-views: $(ECO_GDS)
 	@mkdir -p $(ECO_VIEWS)/extract
 	EXTRACT_ODB=$(ECO_FINAL) EXTRACT_DIR=$(ECO_VIEWS)/extract openroad -no_init -threads 1 -exit flow/extract.tcl \
@@ -670,10 +769,7 @@ eco-views: $(ECO_GDS)
 	    || (tail -20 $(ECO_VIEWS)/views.log; exit 1)
 	BUILD_ROOT=$(ECO_ROOT) VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(ECO_VIEWS)/views_shift.log 2>&1 \
 	    || (tail -20 $(ECO_VIEWS)/views_shift.log; exit 1)
-	@for corner in slow fast; do \
-	    BUILD_ROOT=$(ECO_ROOT) VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl \
-	        > $(ECO_VIEWS)/timing_model_$$corner.log 2>&1 || { tail -20 $(ECO_VIEWS)/timing_model_$$corner.log; exit 1; }; \
-	done
+	$(call write_models,$(ECO_ROOT),$(ECO_SIGNOFF_OUT))
 	cp $(ECO_GDS) $(ECO_VIEWS)/$(DESIGN).gds
 
 eco-read-views: eco-views

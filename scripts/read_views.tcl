@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source scripts/wrapper.tcl
 
 set step    [expr {[info exists ::env(READ_STEP)] ? $::env(READ_STEP) : "macro"}]
 set views   $build_root/views
@@ -66,6 +67,7 @@ if {$step eq "netlist"} {
 set lef             [expr {[info exists ::env(READ_LEF)] ? $::env(READ_LEF) : "$views/$design.lef"}]
 set report          [expr {[info exists ::env(READ_REPORT)] ? $::env(READ_REPORT) : "$views/read_back.rpt"}]
 set signoff_results [file normalize [expr {[info exists ::env(SIGNOFF_RESULTS)] ? $::env(SIGNOFF_RESULTS) : "build/signoff/$design"}]]
+set models          [file normalize [expr {[info exists ::env(READ_MODELS)] ? $::env(READ_MODELS) : $views}]]
 
 # Frozen outline of the specification, section 8
 set die_width    2298.24
@@ -77,15 +79,26 @@ set bottom_signal_layer Metal2
 set top_signal_layer    Metal5
 set supply_layer        TopMetal1
 
-# Ports whose Liberty figures are set beside sign-off's. write_timing_model
-# leaves the SDC's derates out of the model, which is worth up to 5% of the
-# block's clock latency (about 0.2 ns at the slow corner) on a port, so only
-# a larger difference fails.
-set sample_ports    {dec_apr_data[0] dec_ext_data[0] s_axi_rdata[0]}
-set slack_tolerance 0.3
+# Limits of the models against the block's own sign-off analysis, in ns of
+# slack at a port. A pessimism over the explained limit is listed.
+set optimism_limit   0.010
+set explained_limit  0.050
+set pessimism_limit  0.100
+set power_limit      0.05
+set leakage_limit    0.01
 
-set lines    {}
-set failures {}
+# One pair of libraries, late and early, for each mode and corner
+set model_names {}
+foreach corner {slow fast} {
+    foreach mode {func shift} {
+        set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_shift_$corner"}]
+        lappend model_names $model ${model}_min
+    }
+}
+
+set lines      {}
+set failures   {}
+set power_rows {}
 file delete $report
 
 proc note {text} { lappend ::lines $text }
@@ -94,6 +107,19 @@ proc fail {text} {
     lappend ::lines "FAIL $text"
 }
 proc near {a b} { expr {abs($a - $b) < 0.0005} }
+proc read_power {path} {
+    set figures {}
+    set handle [open $path]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {[regexp {^\s*#} $line]} continue
+        dict set figures [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    foreach key {total leakage} {
+        if {![dict exists $figures $key]} { fail "$path gives no $key" ; dict set figures $key 0.0 }
+    }
+    return $figures
+}
 proc um {value} { expr {$value / double($::dbu)} }
 
 # Sign-off names its corners after the kit's libraries.
@@ -124,13 +150,16 @@ proc finish {} {
 # ------------------------------------------------------------------------------
 
 set files [list $views/$design.gds $lef $views/$design.v \
-                $views/${design}_slow.lib $views/${design}_fast.lib \
                 $views/${design}_slow.spef $views/${design}_fast.spef \
                 $views/${design}_func.sdc $views/${design}_shift.sdc \
                 $results/netlist.txt $results/netlist.log]
+foreach model $model_names { lappend files $models/$model.lib }
 foreach corner {slow fast} {
-    lappend files $signoff_results/parasitics/$signoff_corner($corner).spef \
-                  $signoff_results/timing/func/$signoff_corner($corner)/sta.tsv
+    lappend files $views/${design}_power_$corner.txt $signoff_results/parasitics/$signoff_corner($corner).spef
+    foreach mode {func shift} {
+        lappend files $signoff_results/timing/$mode/$signoff_corner($corner)/sta.tsv \
+                      $results/block_${mode}_$corner.tsv $results/chip_${mode}_$corner.tsv
+    }
 }
 note "Files"
 foreach path $files {
@@ -366,34 +395,41 @@ foreach row [lsort -real -decreasing -index 4 [dict values $shown]] {
 # Liberty
 # ------------------------------------------------------------------------------
 
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner $cell_lib($corner)
-    read_liberty -corner $corner $views/${design}_$corner.lib
-}
+# The L as the chip's floorplan counts it, from the abstract's outline
+set footprint [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
 note ""
-note "Liberty"
-foreach corner {slow fast} {
-    set library [sta::find_liberty ${design}_$corner]
+note "Liberty ($models)"
+note [format "  %-24s %4s  %-12s %14s" library pins supplies "area (um2)"]
+foreach model $model_names {
+    read_liberty $models/$model.lib
+    set library [sta::find_liberty $model]
     if {$library eq "NULL" || [$library find_liberty_cell $design] eq "NULL"} {
-        fail "${design}_$corner.lib holds no cell $design"
+        fail "$model.lib holds no cell $design"
         continue
     }
     set pins {}
-    foreach port [get_lib_pins ${design}_$corner/$design/*] {
+    foreach port [get_lib_pins $model/$design/*] {
         if {[$port is_bus] || [$port is_pwr_gnd]} continue
         dict set pins [get_name $port] [get_property $port direction]
     }
-    set lib_pins($corner) $pins
+    set lib_pins($model) $pins
 
-    # OpenSTA keeps no pg_pin as a port, so the supply pins are read from the text.
-    set handle [open $views/${design}_$corner.lib]
-    set supplies [lsort [lmap {- name} [regexp -all -inline {pg_pin\("?(\w+)"?\)} [read $handle]] { set name }]]
+    # OpenSTA keeps no pg_pin as a port, so the supply pins and the area are
+    # read from the text.
+    set handle [open $models/$model.lib]
+    set text [read $handle]
     close $handle
-    note [format "  %-5s %3d signal pins, supply pins %s" $corner [dict size $pins] $supplies]
-    if {$supplies ne [lsort $lef_supplies]} { fail "${design}_$corner.lib has supply pins {$supplies}, the LEF {$lef_supplies}" }
+    set supplies [lsort [lmap {- name} [regexp -all -inline {pg_pin\s*\("?(\w+)"?\)} $text] { set name }]]
+    set area ""
+    regexp {\n\s*area\s*:\s*([0-9.]+)\s*;} $text -> area
+    note [format "  %-24s %4d  %-12s %14s" $model [dict size $pins] $supplies $area]
+    if {$supplies ne [lsort $lef_supplies]} { fail "$model.lib has supply pins {$supplies}, the LEF {$lef_supplies}" }
+    if {$area eq "" || abs($area - $footprint) > 0.01} {
+        fail "$model.lib gives an area of '$area' um2, the abstract's L [format %.4f $footprint] um2"
+    }
 }
+note [format "  footprint of the abstract's L   %.4f um2" $footprint]
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -435,10 +471,13 @@ if {$unmatched} { fail "the SDC names $unmatched objects that the netlist lacks"
 
 note ""
 note "Signal pins across views"
-set counts [list LEF [dict size $lef_pins] "Liberty slow" [dict size $lib_pins(slow)] \
-                 "Liberty fast" [dict size $lib_pins(fast)] netlist [dict size $netlist_pins]]
-foreach {view count} $counts { note [format "  %-13s %4d" $view $count] }
-foreach {view pins} [list "Liberty slow" $lib_pins(slow) "Liberty fast" $lib_pins(fast) netlist $netlist_pins] {
+set compared [list netlist $netlist_pins]
+foreach model $model_names {
+    if {[info exists lib_pins($model)]} { lappend compared "Liberty [string range $model [string length ${design}_] end]" $lib_pins($model) }
+}
+note [format "  %-24s %4d" LEF [dict size $lef_pins]]
+foreach {view pins} $compared { note [format "  %-24s %4d" $view [dict size $pins]] }
+foreach {view pins} $compared {
     if {[dict size $pins] != [dict size $lef_pins]} {
         fail "$view has [dict size $pins] signal pins, the LEF [dict size $lef_pins]"
     }
@@ -459,31 +498,8 @@ foreach {view pins} [list "Liberty slow" $lib_pins(slow) "Liberty fast" $lib_pin
 # ------------------------------------------------------------------------------
 
 # The block as the chip sees it, a macro instance in a netlist of its own
-set directions {}
-set bits {}
-foreach name [lsort -dictionary [dict keys $lef_pins]] {
-    set base $name
-    regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
-    dict set directions $base [dict get $lef_pins $name]
-    if {$base ne $name} { dict lappend bits $base $bit }
-}
-set declarations {}
-set connections  {}
-dict for {base direction} $directions {
-    set range ""
-    if {[dict exists $bits $base]} {
-        set range "\[[tcl::mathfunc::max {*}[dict get $bits $base]]:[tcl::mathfunc::min {*}[dict get $bits $base]]\] "
-    }
-    lappend declarations "  $direction $range$base;"
-    lappend connections "    .$base\($base\)"
-}
 set wrapper $results/wrapper.v
-set handle [open $wrapper w]
-puts $handle "module ${design}_wrapper ([join [dict keys $directions] {, }]);"
-puts $handle [join $declarations \n]
-puts $handle "  $design u_block (\n[join $connections ",\n"]\n  );"
-puts $handle "endmodule"
-close $handle
+write_wrapper $wrapper ${design}_wrapper $lef_pins
 
 read_verilog $wrapper
 link_design ${design}_wrapper
@@ -493,119 +509,141 @@ note "Wrapper ($wrapper)"
 note "  u_block master        [[$instance getMaster] getName], [llength [$instance getITerms]] pins"
 
 # ------------------------------------------------------------------------------
-# Timing against sign-off
+# Models against sign-off
 # ------------------------------------------------------------------------------
 
-# Budgets, periods and uncertainty as the delivered functional SDC states them
-set handle [open $views/${design}_func.sdc]
-set sdc [read $handle]
-close $handle
-foreach {- clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period ([0-9.]+)} $sdc] {
-    set clock_period($clock) $period
-}
-foreach {- side value clock} [regexp -all -inline -line {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$} $sdc] {
-    set uncertainty($clock,$side) $value
-}
-set readable 1
-foreach side {early late} {
-    if {![regexp -line "^set_timing_derate -$side (\[0-9.\]+)$" $sdc -> derate($side)]} {
-        fail "no $side derate in ${design}_func.sdc"
-        set readable 0
-    }
-}
-foreach port $sample_ports {
-    set pattern "^set_(input|output)_delay (\[0-9.\]+) -clock \\\[get_clocks \\{(\\S+)\\}\\\] -(max|min) .*\\\[get_ports \\{[string map {[ \\[ ] \\]} $port]\\}\\\]$"
-    foreach {- kind value clock side} [regexp -all -inline -line $pattern $sdc] {
-        set budget($port,$side) $value
-        set port_clock($port) $clock
-        set port_kind($port) $kind
-    }
-    if {![info exists budget($port,max)] || ![info exists budget($port,min)]} {
-        fail "no budget for $port in ${design}_func.sdc"
-        set readable 0
-    }
-}
-if {!$readable} { finish }
-
-# Sign-off's slack of each sample port, and the latency of the register
-# that its budgets count from
-foreach corner {slow fast} {
-    set handle [open $signoff_results/timing/func/$signoff_corner($corner)/sta.tsv]
-    while {[gets $handle line] >= 0} {
+# Slack at every signal port, from the block timed as sign-off times it
+# and from the chip that reads the models, both by scripts/read_timing.tcl.
+# A positive difference is the model's optimism.
+proc read_results {path} {
+    set found {}
+    set handle [open $path]
+    foreach line [split [string trimright [read $handle] \n] \n] {
         set fields [split $line \t]
         switch [lindex $fields 0] {
-            reference { set reference($corner,[lindex $fields 1]) [lindex $fields 3] }
-            slack {
-                lassign $fields - side check - slack to from
-                foreach port $sample_ports {
-                    if {$port ne ($port_kind($port) eq "input" ? $from : $to)} continue
-                    set key $port,$corner,$side
-                    if {![info exists signoff($key)] || $slack < $signoff($key)} { set signoff($key) $slack }
-                }
-            }
+            slack   { dict set found slack [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
+            signoff { dict set found signoff [lrange $fields 1 2] }
+            power   { dict set found power [lrange $fields 1 2] }
+            default { fail "unread line in $path: $line" }
         }
     }
     close $handle
+    return $found
 }
 
-foreach clock [array names clock_period] {
-    create_clock -name $clock -period $clock_period($clock) [get_ports $clock]
-    set_clock_uncertainty -setup $uncertainty($clock,setup) [get_clocks $clock]
-    set_clock_uncertainty -hold  $uncertainty($clock,hold)  [get_clocks $clock]
+set bands {
+    "optimistic over 10 ps"     {0.010 1e9}
+    "within 10 ps"              {-0.010 0.010}
+    "pessimistic 10 to 50 ps"   {-0.050 -0.010}
+    "pessimistic 50 to 100 ps"  {-0.100 -0.050}
+    "pessimistic over 100 ps"   {-1e9 -0.100}
 }
-set_propagated_clock [all_clocks]
-set_driving_cell -lib_cell $driver_cell -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+proc band_of {difference} {
+    foreach {name range} $::bands {
+        lassign $range low high
+        if {$difference > $low && $difference <= $high} { return $name }
+    }
+    return "within 10 ps"
+}
 
-# A budget counts from the reference register's clock arrival, which the
-# chip sees only as a number, so each corner is set and timed in turn.
-# Sign-off gives the arrival midway between early and late and times a
-# budget from its late arrival for setup and its early one for hold, so the
-# derates of the SDC are applied to it here. The model's own arcs are not
-# derated again.
 note ""
-note "Sample ports, functional mode (ns, outputs from the clock port)"
-note [format "  %-16s %-6s %-5s %-14s %8s %8s %8s %8s" port check corner figure value "slack" signoff difference]
-foreach corner {slow fast} {
-    foreach port $sample_ports {
-        if {![dict exists $lef_pins $port]} { fail "$port is no pin of the wrapper"; continue }
-        set clock $port_clock($port)
-        if {![info exists reference($corner,$clock)]} { fail "sign-off gives no reference latency of $clock at $corner"; continue }
-        set early [expr {$reference($corner,$clock) * $derate(early)}]
-        set late  [expr {$reference($corner,$clock) * $derate(late)}]
-        if {$port_kind($port) eq "input"} {
-            set_input_delay -clock $clock -max [expr {$late + $budget($port,max)}] [get_ports $port]
-            set_input_delay -clock $clock -min [expr {$early + $budget($port,min)}] [get_ports $port]
-            set ends [list -from [get_ports $port]]
+note "Models against sign-off (slack in ns, difference = model - sign-off)"
+set explained {}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        set block [read_results $results/block_${mode}_$corner.tsv]
+        set chip  [read_results $results/chip_${mode}_$corner.tsv]
+        if {![dict exists $block signoff]} {
+            fail "$mode $corner: the block's timing gives no comparison with sign-off"
         } else {
-            set_output_delay -clock $clock -max [expr {$budget($port,max) - $early}] [get_ports $port]
-            set_output_delay -clock $clock -min [expr {$budget($port,min) - $late}] [get_ports $port]
-            set ends [list -to [get_ports $port]]
+            lassign [dict get $block signoff] count worst
+            note "  $mode $corner: block timing equals sign-off's report within $worst ns at $count port checks"
+            if {$count == 0 || $worst > 0.0005} { fail "$mode $corner: the block's timing differs from sign-off's by $worst ns" }
         }
-        foreach side {max min} check {setup hold} {
-            set path_end [lindex [find_timing_paths {*}$ends -path_delay $side -scenes $corner] 0]
-            if {$path_end eq ""} { fail "no $check path at $port at $corner"; continue }
-            set slack [expr {[$path_end slack] * 1e9}]
-            if {$port_kind($port) eq "input"} {
-                set figure "$check time"
-                set value [expr {[$path_end margin] * 1e9}]
-            } else {
-                set figure "clock to output"
-                set value [expr {[$path_end data_arrival_time] * 1e9}]
-            }
-            if {![info exists signoff($port,$corner,$side)]} {
-                fail "sign-off gives no $check slack at $port at $corner"
-                continue
-            }
-            set difference [expr {$slack - $signoff($port,$corner,$side)}]
-            note [format "  %-16s %-6s %-5s %-14s %8.3f %8.3f %8.3f %8.3f" $port $check $corner $figure $value $slack \
-                      $signoff($port,$corner,$side) $difference]
-            if {abs($difference) > $slack_tolerance} {
-                fail "$port $check at $corner: the model gives [format %.3f $slack] ns, sign-off [format %.3f $signoff($port,$corner,$side)] ns"
+        set rows {}
+        set counts {}
+        set untimed 0
+        foreach port [lsort -dictionary [dict keys $lef_pins]] {
+            if {$port in {clk aclk}} continue
+            set direction [dict get $lef_pins $port]
+            foreach check {setup hold} {
+                if {![dict exists $block slack $port $check]} {
+                    fail "$mode $corner: no block slack at $port for $check"
+                    continue
+                }
+                if {![dict exists $chip slack $port $check]} {
+                    fail "$mode $corner: $port has no model slack for $check"
+                    continue
+                }
+                set reference [dict get $block slack $port $check]
+                set model [dict get $chip slack $port $check]
+                if {$reference eq "none" && $model eq "none"} {
+                    incr untimed
+                    continue
+                }
+                if {$reference eq "none" || $model eq "none"} {
+                    fail "$mode $corner: $port $check is timed only [expr {$model eq "none" ? "at the block" : "with the model"}]"
+                    continue
+                }
+                set difference [expr {$model - $reference}]
+                set arc "$direction $check"
+                dict incr counts [list $arc [band_of $difference]]
+                lappend rows [list $arc $port $reference $model $difference]
+                if {$difference > $optimism_limit} {
+                    fail "$mode $corner $port $check: the model is [format %.1f [expr {$difference * 1e3}]] ps optimistic"
+                } elseif {$difference < -$pessimism_limit} {
+                    fail "$mode $corner $port $check: the model is [format %.1f [expr {-$difference * 1e3}]] ps pessimistic"
+                } elseif {$difference < -$explained_limit} {
+                    lappend explained [list $mode $corner $port $check $difference]
+                }
             }
         }
+        note "  $mode $corner: $untimed port checks untimed at the block and in the model"
+        note [format "    %-14s %-18s %9s %9s %9s" arc port sign-off model difference]
+        foreach arc {"input setup" "input hold" "output setup" "output hold"} {
+            set arc_rows [lsearch -all -inline -index 0 $rows $arc]
+            set shown [lrange [lsort -real -decreasing -index 4 $arc_rows] 0 1]
+            lappend shown {*}[lrange [lsort -real -increasing -index 4 $arc_rows] 0 1]
+            foreach row [lsort -unique $shown] {
+                lassign $row - port reference model difference
+                note [format "    %-14s %-18s %9.4f %9.4f %9.4f" $arc $port $reference $model $difference]
+            }
+            set line [format "    %-14s %4d ports:" $arc [llength $arc_rows]]
+            foreach {band -} $bands {
+                set count [expr {[dict exists $counts [list $arc $band]] ? [dict get $counts [list $arc $band]] : 0}]
+                append line " $count $band,"
+            }
+            note [string trimright $line ,]
+        }
+
+        # Power of the model at the chip against the block's own figures
+        set figures [read_power $views/${design}_power_$corner.txt]
+        if {![dict exists $chip power]} {
+            fail "$mode $corner power: the chip gives no power of the model"
+            continue
+        }
+        lassign [dict get $chip power] total leakage
+        set block_total [expr {[dict get $figures total] * 1e3}]
+        set block_leakage [expr {[dict get $figures leakage] * 1e3}]
+        if {$mode eq "func"} {
+            set error [expr {abs($total - $block_total) / $block_total}]
+            lappend power_rows [format "  %-6s %-5s total   %10.4f mW  block %10.4f mW  %6.2f%%" $mode $corner $total $block_total [expr {$error * 100}]]
+            if {$error > $power_limit} { fail "$mode $corner power: the model gives $total mW, the block $block_total mW" }
+        }
+        set error [expr {abs($leakage - $block_leakage) / $block_leakage}]
+        lappend power_rows [format "  %-6s %-5s leakage %10.6f mW  block %10.6f mW  %6.2f%%" $mode $corner $leakage $block_leakage [expr {$error * 100}]]
+        if {$error > $leakage_limit} { fail "$mode $corner power: the model's leakage is $leakage mW, the block's $block_leakage mW" }
     }
 }
+note "  pessimism over [format %.0f [expr {$explained_limit * 1e3}]] ps: [llength $explained] port checks"
+foreach row $explained {
+    lassign $row mode corner port check difference
+    note [format "    %-6s %-5s %-18s %-6s %9.4f" $mode $corner $port $check $difference]
+}
+
+note ""
+note "Power at the chip, clocks at the specification's frequencies"
+foreach row $power_rows { note $row }
 
 # ------------------------------------------------------------------------------
 # Parasitics
