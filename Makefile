@@ -776,10 +776,12 @@ eco-read-views: eco-views
 	@mkdir -p $(ECO_READ_BACK)
 	BUILD_ROOT=$(ECO_ROOT) READ_STEP=netlist $(OPENROAD) scripts/read_views.tcl > $(ECO_READ_BACK)/netlist.log 2>&1 \
 	    || (tail -20 $(ECO_READ_BACK)/netlist.log; exit 1)
+	$(call read_timing,$(ECO_ROOT),$(ECO_SIGNOFF_OUT),$(ECO_READ_BACK))
 	BUILD_ROOT=$(ECO_ROOT) SIGNOFF_RESULTS=$(ECO_SIGNOFF_OUT) $(OPENROAD) scripts/read_views.tcl \
 	    > $(ECO_READ_BACK)/macro.log 2>&1 || (tail -40 $(ECO_READ_BACK)/macro.log; exit 1)
 	@sed -n '/^Antenna data/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
-	@sed -n '/^Sample ports/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
+	@sed -n '/^Models against sign-off/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
+	@sed -n '/^Power/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
 	@tail -1 $(ECO_VIEWS)/read_back.rpt
 
 # The cells that the ECO added, drawn apart on the 1.1 layout around them

@@ -400,7 +400,7 @@ set footprint [expr {$width * $height - ($width - $notch_x) * ($height - $notch_
 
 note ""
 note "Liberty ($models)"
-note [format "  %-24s %4s  %-12s %14s" library pins supplies "area (um2)"]
+note [format "  %-28s %4s  %-8s %14s" library pins supplies "area (um2)"]
 foreach model $model_names {
     read_liberty $models/$model.lib
     set library [sta::find_liberty $model]
@@ -423,7 +423,7 @@ foreach model $model_names {
     set supplies [lsort [lmap {- name} [regexp -all -inline {pg_pin\s*\("?(\w+)"?\)} $text] { set name }]]
     set area ""
     regexp {\n\s*area\s*:\s*([0-9.]+)\s*;} $text -> area
-    note [format "  %-24s %4d  %-12s %14s" $model [dict size $pins] $supplies $area]
+    note [format "  %-28s %4d  %-8s %14s" $model [dict size $pins] $supplies $area]
     if {$supplies ne [lsort $lef_supplies]} { fail "$model.lib has supply pins {$supplies}, the LEF {$lef_supplies}" }
     if {$area eq "" || abs($area - $footprint) > 0.01} {
         fail "$model.lib gives an area of '$area' um2, the abstract's L [format %.4f $footprint] um2"
