@@ -117,8 +117,8 @@ aclk        2.115 ns            0.890 ns
 The chip must deliver clk and aclk to the block's ports with the same
 skew that it allows between its own registers and these insertion delays.
 The Liberty models carry the insertion in their arcs: an input's setup and
-hold and an output's clock-to-output are measured from the clock port, and
-the models assume an ideal edge at the port (no driving cell).
+hold and an output's clock-to-output are measured from the clock pin of
+the macro, after the chip's own driver (section 6.1).
 
 The port budgets of specification section 6 count from the mean clock
 arrival at the block's registers. In the delivered SDC each budget names a
@@ -169,8 +169,18 @@ batumira_jd.v                          routed netlist without fill cells and sup
                                        ports
 batumira_jd_slow.spef                  parasitics at slow_1p08V_125C
 batumira_jd_fast.spef                  parasitics at fast_1p32V_m40C
-batumira_jd_slow.lib                   timing model at slow_1p08V_125C
-batumira_jd_fast.lib                   timing model at fast_1p32V_m40C
+batumira_jd_slow.lib                   timing model, functional mode, slow_1p08V_125C,
+                                       late arcs
+batumira_jd_slow_min.lib               the same, early arcs
+batumira_jd_fast.lib                   timing model, functional mode, fast_1p32V_m40C,
+                                       late arcs
+batumira_jd_fast_min.lib               the same, early arcs
+batumira_jd_shift_slow.lib             timing model, scan shift mode, slow_1p08V_125C,
+                                       late arcs
+batumira_jd_shift_slow_min.lib         the same, early arcs
+batumira_jd_shift_fast.lib             timing model, scan shift mode, fast_1p32V_m40C,
+                                       late arcs
+batumira_jd_shift_fast_min.lib         the same, early arcs
 batumira_jd_func.sdc                   block constraints of the functional mode
 batumira_jd_shift.sdc                  block constraints of the scan shift mode
 =====================================  ==============================================
@@ -212,22 +222,87 @@ TopVia1             4.0
 TopVia2             2.2
 ==================  ==================
 
-Each Liberty model is written by OpenSTA's write_timing_model in a session
-that loads only that corner's cell and SRAM libraries and that corner's
-SPEF. The constraints are those of the functional mode without
-set_driving_cell, because the model would otherwise carry the driver's
-delay on every arc. An input has setup and hold times to clk or aclk, and
-an output has a clock-to-output delay against its load. The clock pins
-carry the tree's insertion delay as clock tree path arcs.
-VDD and VSS are pg_pin groups. There is no model of the scan shift mode,
-and the models carry no power data. The area attribute is the sum of the
-placed instances with fill (2,416,000 um2 in run 09), not the outline.
+The chip reads one pair of Liberty models for each mode and corner, the
+late model with ``read_liberty -max`` and the early one with
+``read_liberty -min``. A pair is needed because OpenSTA keeps only one
+timing group of a kind on a pin and has no flag for an early arc. Both
+files of a pair hold the same checks, power data and area, and each
+library is named after its file. VDD and VSS are pg_pin groups.
 
-Note that write_timing_model leaves the 5% derates of the SDC out of the
-model. At dec_apr_data[0] at the slow corner the model's setup time is
--1.054 ns, and its slack under the budget is 0.124 ns larger than the
-block's own derated analysis gives (run 09).
-Section 7 shows what this costs at the sampled ports.
+flow/timing_model.tcl writes the models from the final database and the
+sign-off extraction. Eight characterization points are each timed in an
+OpenSTA session of their own, with only that corner's cell and SRAM
+libraries loaded and the mode's SDC without its port budgets, drivers and
+loads. A point drives the clock ports and the data inputs with a cell of
+the kit and loads every output as below. The table index of a point is
+the slew that the chip's timer computes at the macro's pin for that
+driver, so the chip's own set-up (sg13g2_buf_4 and 20 fF) falls exactly on
+the nominal point.
+
+==========  ==============  ==============  ==========
+Point       Clock driver    Data driver     Load (pF)
+==========  ==============  ==============  ==========
+nominal     sg13g2_buf_4    sg13g2_buf_4    0.020
+clock16     sg13g2_buf_16   sg13g2_buf_4    0.020
+clock8      sg13g2_buf_8    sg13g2_buf_4    0.020
+clock2      sg13g2_buf_2    sg13g2_buf_4    0.020
+data16      sg13g2_buf_4    sg13g2_buf_16   0.005
+data8       sg13g2_buf_4    sg13g2_buf_8    0.050
+data2       sg13g2_buf_4    sg13g2_buf_2    0.100
+data1       sg13g2_buf_4    sg13g2_buf_1    0.200
+==========  ==============  ==============  ==========
+
+A table holds the nominal figure plus the change that each index makes on
+its own: the clock slew from the clock points, and the data slew or the
+output load from the data points. Where two drivers give a light pin
+nearly the same slew, the nominal one is kept. An input pin's capacitance
+is its whole net inside the block, wire and cell pins, which OpenSTA lumps
+on a driving cell at the block and at the chip alike.
+
+Every figure is measured from the macro's pins. An input's setup or hold
+is the data's arrival at the register less the data driver's delay, plus
+the register's check, less the clock's arrival at the register less the
+clock driver's delay. An output's delay is its arrival less the clock
+driver's delay. The chip then adds its own drivers, as for any cell.
+
+The chip's 5% derate must be counted exactly once, and OpenSTA applies it
+to a macro in two ways, which run 11 shows on these models:
+
+- A clock-to-output or input-to-output arc is a cell delay, so the chip's
+  set_timing_derate scales it (1.05 late, 0.95 early). These arcs are
+  therefore written without derate, and the chip's derate then treats
+  the block's path as the block's own analysis does, every cell and net
+  of it scaled.
+- A setup, hold or recovery arc is a timing check, which cell and net
+  derates leave alone. Only -cell_check would reach it. The checks
+  therefore carry the block's derates inside them: the data path late and
+  the clock path early for setup, the other way round for hold.
+- OpenSTA puts a driving cell's delay on the port's net, so the net
+  derate scales it at the block and at the chip alike.
+
+The chip must therefore derate cells and nets by 5% early and late, as
+the set_timing_derate lines of the delivered SDC do (they name no type,
+which OpenSTA takes as cells and nets), and must not derate checks.
+
+rst_n and aresetn carry the bound of the SDC (set_max_delay
+-ignore_clock_latency). Their arcs hold the path from the pin and the
+recovery time of the register but no clock insertion, so the chip must
+keep the bound with -ignore_clock_latency and the false hold path from
+the delivered SDC. In the shift mode the resets also reach outputs through
+the registers' asynchronous clear. These input-to-output arcs are taken at
+the nominal point only, so their tables hold one figure.
+
+The shift models time the shift mode as its SDC holds it, with scan_en and
+test_mode high. The arcs of scan_en and test_mode themselves are measured
+with that case analysis lifted, against clk and aclk, so that the chip can
+time the change of these pins before a shift. The chip must not hold them
+constant when it reads a shift model. The functional models hold both low
+and give them no arcs.
+
+The clock pins carry the insertion at the registers, the least and the
+greatest over all of them and without derate, as clock tree path arcs.
+These are for information, and OpenSTA adds nothing of them to the
+clock's arrival.
 
 6.2 Antenna Data
 ----------------
@@ -287,6 +362,50 @@ fe_sym_valid      input      0.7254  0          4.6268    0.0722  Metal3, 3.5810
 aresetn           input      0.3146  0          1.9259    0.0361  Metal2, 1.8650
 ================  =========  ======  =========  ========  ======  ==================
 
+6.3 Power Data and Area
+-----------------------
+
+Every model carries the block's leakage at its corner as
+cell_leakage_power. The functional models also carry the workload's
+dynamic power of each clock domain as internal power on its clock pin,
+half on each edge, so that the chip's power analysis with clk at 122.88
+MHz and aclk at 61.44 MHz gives the block's workload figure.
+flow/power_model.tcl measures the figures as the sign-off command
+measures its own, from the activity of the testbench's workload run on
+the routed netlist with the sign-off extraction and only that corner's
+libraries, and at the typical corner it must equal the command's figure
+within one part in a million. A register, clock gate, SRAM or clock buffer
+belongs to the clock at its clock pin or output, and any other cell to the
+clock that launches data through it. A cell that both clocks launch
+through, or that no clock reaches, is counted with clk. The shift models
+carry the leakage only, because the workload is a functional one.
+
+The block's own figures are below, from run 11 on the 1.0 layout, in mW.
+Every figure rests on the workload's activity from a simulation without
+cell delays, so glitch power is left out, and the SRAM leakage on one
+figure per SRAM view. The typical figure is sign-off's own estimate, and
+the slow and fast figures are estimates on the same activity, which
+sign-off does not measure. The kit's fast SRAM views are characterized
+at -55 C, against -40 C for the cells. The models carry the slow and
+fast figures.
+
+===================  ==========  ==========  ==========  ==========  ===========
+Corner               Total       clk         aclk        Leakage     of it SRAM
+===================  ==========  ==========  ==========  ==========  ===========
+slow_1p08V_125C      40.949      40.010      0.883       0.0566      0.0196
+typ_1p20V_25C        50.426      49.311      1.104       0.0114      0.0030
+fast_1p32V_m40C      62.553      61.175      1.353       0.0258      0.0070
+===================  ==========  ==========  ==========  ==========  ===========
+
+The clk and aclk columns are dynamic power. Cells that both clocks launch
+through add 0.018 to 0.028 uW to clk, and cells that no clock reaches
+under 0.001 uW.
+
+The area attribute is the footprint of the L as the abstract's outline
+gives it, 2,298.24 x 1,640.52 um less the notch of 919.20 x 737.10 um, that
+is 3,092,766.36 um\ :sup:`2`. The chip's floorplan counts the block with
+this area. The notch is not part of it.
+
 7 Read-back
 ===========
 
@@ -294,6 +413,54 @@ aresetn           input      0.3146  0          1.9259    0.0361  Metal2, 1.8650
 with each other and with the frozen outline, and sets the models beside
 the sign-off command's results for the same layout. It writes
 views/read_back.rpt and fails on any missing file or mismatch.
+
+Every signal port is timed in both modes and at both corners, once on
+the routed block as sign-off times it and once at a chip that reads the
+models (scripts/read_timing.tcl). The block is timed with the corner's
+libraries, the command's own SPEF and the committed SDC, and every
+endpoint of the command's report whose worst path starts or ends at a
+port is timed again and must agree with the report within 0.5 ps. The
+chip is a netlist that holds the block as instance u_block, with the pair
+of models of the mode and corner. It takes the delivered SDC's clocks,
+uncertainty, derates, case analysis and reset bounds, sg13g2_buf_4 on
+every input and 20 fF on every output. Each budget counts from the
+reference register's clock arrival that sign-off reports, taken 5% late
+for setup and 5% early for hold as sign-off takes it. On a path bounded by
+set_max_delay -ignore_clock_latency (the resets in the shift mode, which
+reach outputs) the block's timer drops that arrival from an output's
+budget, and the chip's bound is set lower by the same amount. In the shift
+mode scan_en and test_mode are timed on both sides with their case
+analysis lifted, against a budget of 10.0 ns from clk's reference
+register, as the shift SDC gives the functional ports.
+
+For each port the worst setup and the worst hold slack are compared. An
+input's setup and hold are its setup and hold arcs, and an output's are
+its clock-to-output arcs at max and at min. The read-back fails where the
+model is more than 10 ps optimistic or more than 100 ps pessimistic, or
+where a port is timed on one side only, and it lists every port that is
+more than 50 ps pessimistic. It also fails where the chip's power
+analysis of a functional model, with the clocks at their frequencies,
+differs from the block's workload figure at that corner by more than 5%,
+where any model's leakage differs from the block's by more than 1%, or
+where a model's area is not the abstract's footprint.
+
+The following make targets each damage one view and pass only if the
+read-back fails on that damage and on nothing else:
+
+==================================  ==============================================
+Target                              Damage
+==================================  ==============================================
+read-views-broken                   abstract without the pin dec_apr_data[0]
+read-views-antenna-broken           dec_apr_data[0] without its ANTENNAGATEAREA,
+                                    and with 0.1000 um2
+read-views-derate-broken            functional slow models written without the
+                                    derates in their checks
+read-views-power-broken             functional slow models without their
+                                    leakage and internal power
+read-views-scan-broken              shift slow models without the pin
+                                    scan_in[3]
+==================================  ==============================================
+
 ``make read-views-broken`` gives it an abstract without the pin
 dec_apr_data[0], and passes only if the read-back fails on it (263 signal
 pins in the Liberty models and the netlist against 262 in the LEF).
@@ -311,19 +478,22 @@ both for that entry and nothing else.
 The views are read as follows:
 
 - The LEF is read in OpenROAD after the kit's technology and cell LEF.
-- Both Liberty models are read in OpenSTA, each as its own corner with the
-  kit's cell library.
+- All eight Liberty models are read in OpenSTA, for their pins, supply
+  pins and area.
 - A wrapper netlist, generated from the LEF pins, holds batumira_jd as
-  instance u_block and is linked against the LEF and both models.
+  instance u_block and is linked against the LEF.
+- Each pair of models is read by a chip netlist generated from the
+  model's own pins, in a session of its own, as above.
 - The block's netlist is linked with the kit's LEF, cell and SRAM views in
   a session of its own, and both SDC files are read on it.
 - The SPEF files are compared with sign-off's extraction.
 - The GDS is opened in KLayout.
 
-The results for run 09 are:
+The results for the 1.0 layout in run 11 are below. The 1.1 layout gave
+the same apart from the figures that section 9 lists.
 
 ==========================================  ==========================================
-Check                                       Run 09
+Check                                       Run 11, 1.0 layout
 ==========================================  ==========================================
 LEF size                                    2,298.24 x 1,640.52 um
 LEF notch                                   919.20 x 737.10 um from (1,379.04, 903.42)
@@ -331,10 +501,11 @@ LEF obstructions in the notch               0
 LEF signal pins on Metal2 to Metal5         263, each on its edge
 LEF pins by edge                            82 left, 27 and 27 notch, 127 bottom
 LEF supply pins                             VDD and VSS, 30 TopMetal1 shapes each
-Liberty signal pins, slow and fast          263, names and directions as in the LEF
+Liberty signal pins, all eight models       263, names and directions as in the LEF
 Liberty supply pins                         VDD and VSS as pg_pin
+Liberty area, all eight models              3,092,766.36 um2, the abstract's L
 Netlist ports                               263, names and directions as in the LEF
-Netlist cells                               38,000 of 50 kinds, each modelled at both
+Netlist cells                               37,998 of 50 kinds, each modelled at both
                                             corners
 SDC objects not found on the netlist        0 in func and shift
 Wrapper                                     linked, u_block with 265 pins
@@ -344,47 +515,48 @@ GDS bounding box                            (0, 0) to (2,298.24, 1,640.52) um
 GDS polygons in the notch                   0
 LEF antenna data                            263 pins equal to the database, 184 with
                                             ANTENNAGATEAREA, 100 with ANTENNADIFFAREA
+block timing against sign-off's report      equal within 0.05 ps at 635, 637, 846 and
+                                            844 port paths (func slow, func fast,
+                                            shift slow, shift fast)
+models against the block, every port        within 0.1 ps, except test_mode setup in
+                                            shift (6.2 ps slow, 0.8 ps fast pessimistic)
+ports over 50 ps pessimistic                none
+power at the chip, func slow and fast       40.949 and 62.553 mW, equal to the block
+leakage at the chip, all models             equal to the block
 ==========================================  ==========================================
 
-The wrapper's ports carry the budgets of the functional SDC, counted from
-the reference register's clock arrival that sign-off reports, taken 5%
-late for setup and 5% early for hold as sign-off takes it. Inputs are
-driven by sg13g2_buf_4 and outputs drive 20 fF. The table gives the
-model's figure (the setup or hold time of an input, or an output's
-arrival from the clock edge at the chip's clock pin), the slack that the
-model gives under the budget and the slack that sign-off reports for the
-same port, in ns from run 09.
+Each mode and corner times 170 inputs for setup, 168 for hold (rst_n and
+aresetn have none) and 77 outputs for both, and 172 and 170 inputs in the
+shift mode, where scan_en and test_mode are timed too. The rest are the
+ten AXI4-Lite inputs that reach no cell and two outputs that no register
+drives. The table below gives the count of port checks in each band of
+the model's slack less the block's, at each mode and corner of the 1.0
+layout in run 11.
 
-================  ======  ======  ==========  ==========  ==========
-Port              Check   Corner  Model       Slack       Sign-off
-================  ======  ======  ==========  ==========  ==========
-dec_apr_data[0]   setup   slow    -1.054      3.968       3.844
-dec_apr_data[0]   hold    slow    1.187       0.611       0.461
-dec_ext_data[0]   setup   slow    2.927       4.024       4.010
-dec_ext_data[0]   hold    slow    2.836       0.617       0.752
-s_axi_rdata[0]    setup   slow    3.397       6.539       6.525
-s_axi_rdata[0]    hold    slow    3.287       1.016       1.116
-dec_apr_data[0]   setup   fast    -0.539      4.606       4.541
-dec_apr_data[0]   hold    fast    0.588       0.183       0.133
-dec_ext_data[0]   setup   fast    1.274       4.581       4.612
-dec_ext_data[0]   hold    fast    1.241       0.232       0.260
-s_axi_rdata[0]    setup   fast    1.426       7.345       7.371
-s_axi_rdata[0]    hold    fast    1.383       0.399       0.413
-================  ======  ======  ==========  ==========  ==========
+==========  ======  ============  ==============  ==============  ==============  ==============
+Mode        Corner  Optimistic    Within 10 ps    10 to 50 ps     50 to 100 ps    Over 100 ps
+                    over 10 ps                    pessimistic     pessimistic     pessimistic
+==========  ======  ============  ==============  ==============  ==============  ==============
+func        slow    0             492             0               0               0
+func        fast    0             492             0               0               0
+shift       slow    0             496             0               0               0
+shift       fast    0             496             0               0               0
+==========  ======  ============  ==============  ==============  ==============  ==============
 
-At the outputs the models agree with sign-off within 0.03 ns for setup
-and are up to 0.14 ns pessimistic for hold. At the input the models are
-0.05 to 0.15 ns optimistic, mostly because they carry no derate, so the
-chip must keep that margin at the block's inputs. A difference above
-0.3 ns fails the read-back.
+The largest difference is at test_mode in the shift mode, 6.2 ps
+pessimistic at the slow corner. The derate case
+(``make read-views-derate-broken``) was up to 260.3 ps optimistic, and
+the read-back rejected it at 338 of the 492 port checks.
 
 The following are not checked by the read-back:
 
-- timing arcs of ports other than the three above, beyond their presence
-- scan shift timing at the chip, for which no model exists
 - the GDS against the LEF pins, and the layout rules, which sign-off checks
 - the SPEF read on the netlist at the chip
-- power data, which the views do not carry
+- the models at other drivers and loads than the nominal ones, where the
+  tables interpolate between the characterization points
+- a pin that a bus keeps in the model without its pin group, which the
+  pin count does not see (the timing comparison does, as the scan case
+  shows)
 
 The read-back needs the sign-off command's results of the same layout, so
 sign-off runs first on a new layout.
@@ -400,6 +572,10 @@ Figure                          Basis
 ==============================  ====================================================
 power, 50.4 mW (run 09)         typical corner, activity of the bench's workload run
                                 without cell delays, so glitch power is left out
+power, slow and fast (run 11)   the same activity at the other corners, which
+                                sign-off does not measure
+SRAM leakage                    one cell_leakage_power figure in each SRAM view
+                                for every state of the macro
 static IR drop                  ideal supplies at the assumed TopMetal2 crossings,
                                 the chip's own drop not included
 SRAM timing                     the kit's Liberty views of the macros at each corner
@@ -485,10 +661,48 @@ aclk minus clk, slow / fast           +49 / -23 ps          +45 / -25 ps
 port-register skew, clk, slow         260 ps                261 ps
 static IR drop, VDD / VSS             0.088% / 0.083%       0.088% / 0.083%
 power, workload, typical (est.)       50.43 mW              50.44 mW
+power, slow / fast (est., run 11)     40.95 / 62.55 mW      40.96 / 62.57 mW
 scan chain 7                          198 flip-flops        200 flip-flops
 ====================================  ====================  ====================
 
-The read-back of the 1.1 views gave s_axi_rdata[0] 3.435 ns clock to
-output at the slow corner (3.398 ns in 1.0), within 0.02 ns of sign-off.
-The 1.1 abstract's antenna data equal the 1.1 database for all 263
-pins.
+The 1.1.1 models of the 1.1 layout agree with the block's own analysis
+as those of 1.0 do, every port within 0.1 ps apart from test_mode in the
+shift mode (6.2 ps pessimistic, run 11). The 1.1 abstract's antenna data
+equal the 1.1 database for all 263 pins.
+
+10 Release 1.1.1
+================
+
+Release 1.1.1 changes the hand-off views of both layouts and nothing
+else. The GDS, LEF, netlist, SPEF and SDC are those of release 1.1 (and of
+1.0 for the 1.0 layout), written by the same generators. The following
+changed, for both layouts.
+
+====================================  ==================================================
+Item                                  Release 1.1.1
+====================================  ==================================================
+Liberty models                        a late and an early model for each mode and
+                                      corner, eight files (section 6.1), read with
+                                      read_liberty -max and -min
+derates                               in the checks and not in the delay arcs, so the
+                                      chip derates cells and nets 5% and not checks
+driver and load                       characterized with kit drivers at the pins, so
+                                      the chip's sg13g2_buf_4 and 20 fF fall on the
+                                      nominal point
+scan shift mode                       models of their own, scan_en and test_mode
+                                      timed with their case lifted
+power                                 leakage in every model, workload internal power
+                                      on clk and aclk in the functional ones
+area                                  the L's footprint, 3,092,766.36 um2
+read-back                             every signal port in both modes and at both
+                                      corners, power and area (section 7)
+====================================  ==================================================
+
+A chip set up for the 1.0 or 1.1 models must change three things: read the
+pair of its mode and corner with -max and -min, apply the delivered
+SDC's derates to cells and nets only (the models' checks already hold the
+block's), and leave scan_en and test_mode free when it times the change of
+these pins with a shift model. With the models of 1.0 and 1.1 the inputs
+were up to 0.15 ns optimistic. With those of 1.1.1 every port is within
+0.1 ps of the block's own analysis at the chip's nominal drivers and loads,
+apart from test_mode in the shift mode, 6.2 ps pessimistic (run 11).

@@ -41,6 +41,8 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 10    eac85e4, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
 10    eac85e4, 1.1 ECO     eco           +0.159     0.000       +0.031     --        0      --            --
 10    eac85e4, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
+11    4b473be, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
+11    4b473be, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -53,3 +55,6 @@ area at the floorplan).
 
 Run 10 rebuilt 1.0 and built release 1.1 on it in one ``make signoff``.
 Its 1.1 eco row is the last report of the ECO's repair rounds.
+
+Run 11 repeated run 10 on commit 4b473be with the same figures, and wrote
+and read back the views of release 1.1.1 for both layouts.
