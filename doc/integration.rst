@@ -528,10 +528,10 @@ leakage at the chip, all models             equal to the block
 Each mode and corner times 170 inputs for setup, 168 for hold (rst_n and
 aresetn have none) and 77 outputs for both, and 172 and 170 inputs in the
 shift mode, where scan_en and test_mode are timed too. The rest are the
-ten AXI4-Lite inputs that reach no cell and two outputs that no register
-drives. The table below gives the count of port checks in each band of
-the model's slack less the block's, at each mode and corner of the 1.0
-layout in run 11.
+ten AXI4-Lite inputs that reach no cell and the two outputs that are tied
+low (s_axi_bresp[0] and s_axi_rresp[0]). The table below gives the
+count of port checks in each band of the model's slack less the block's,
+at each mode and corner of the 1.0 layout in run 11.
 
 ==========  ======  ============  ==============  ==============  ==============  ==============
 Mode        Corner  Optimistic    Within 10 ps    10 to 50 ps     50 to 100 ps    Over 100 ps
