@@ -295,9 +295,10 @@ the nominal point only, so their tables hold one figure.
 The shift models time the shift mode as its SDC holds it, with scan_en and
 test_mode high. The arcs of scan_en and test_mode themselves are measured
 with that case analysis lifted, against clk and aclk, so that the chip can
-time the change of these pins before a shift. The chip must not hold them
-constant when it reads a shift model. The functional models hold both low
-and give them no arcs.
+time the change of these pins before a shift. The chip times the shift
+mode with both pins held high, as the delivered shift SDC does, and the
+change of the two pins in a second analysis with that case analysis
+lifted. The functional models hold both low and give them no arcs.
 
 The clock pins carry the insertion at the registers, the least and the
 greatest over all of them and without derate, as clock tree path arcs.
