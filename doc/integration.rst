@@ -265,8 +265,8 @@ the register's check, less the clock's arrival at the register less the
 clock driver's delay. An output's delay is its arrival less the clock
 driver's delay. The chip then adds its own drivers, as for any cell.
 
-The chip's 5% derate must be counted exactly once, and OpenSTA applies it
-to a macro in two ways, which run 11 shows on these models:
+The chip's 5% derate must be counted exactly once. OpenSTA applies it to
+a macro as follows, which run 11 shows on these models:
 
 - A clock-to-output or input-to-output arc is a cell delay, so the chip's
   set_timing_derate scales it (1.05 late, 0.95 early). These arcs are
@@ -286,9 +286,9 @@ which OpenSTA takes as cells and nets), and must not derate checks.
 
 rst_n and aresetn carry the bound of the SDC (set_max_delay
 -ignore_clock_latency). Their arcs hold the path from the pin and the
-recovery time of the register but no clock insertion, so the chip must
-keep the bound with -ignore_clock_latency and the false hold path from
-the delivered SDC. In the shift mode the resets also reach outputs through
+check of the register that it reaches, but no clock insertion, so the
+chip must keep the bound with -ignore_clock_latency and the false hold
+path from the delivered SDC. In the shift mode the resets also reach outputs through
 the registers' asynchronous clear. These input-to-output arcs are taken at
 the nominal point only, so their tables hold one figure.
 
