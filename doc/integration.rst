@@ -675,7 +675,8 @@ equal the 1.1 database for all 263 pins.
 ================
 
 Release 1.1.1 changes the hand-off views of both layouts and nothing
-else. The GDS, LEF, netlist, SPEF and SDC are those of release 1.1 (and of
+else. It is built from commit a542443, and run 11 signed both layouts off
+again and wrote and read back their views. The GDS, LEF, netlist, SPEF and SDC are those of release 1.1 (and of
 1.0 for the 1.0 layout), written by the same generators. The following
 changed, for both layouts.
 
@@ -707,3 +708,9 @@ these pins with a shift model. With the models of 1.0 and 1.1 the inputs
 were up to 0.15 ns optimistic. With those of 1.1.1 every port is within
 0.1 ps of the block's own analysis at the chip's nominal drivers and loads,
 apart from test_mode in the shift mode, 6.2 ps pessimistic (run 11).
+
+The following stay open. A path from an input port to an output port
+(the resets and test_mode in the shift mode) is modelled at the nominal
+driver and load only. The tables between the characterization points are
+not compared with the block. The shift models carry no internal power,
+because no activity of the shift mode was simulated.
