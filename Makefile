@@ -791,3 +791,50 @@ eco-image: $(ECO_GDS)
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(ECO_ROOT)/final/final.def \
 	    -rd base_def=$(BUILD_ROOT)/final/final.def -rd lefs=$(ECO_ROOT)/final/lefs_list.txt \
 	    -rd image=$(ECO_ROOT)/final/eco_cells.png
+
+# ==============================================================================
+# Release 2.0: the four-lane derivative batumira_jd4
+# ==============================================================================
+
+# The derivative is built by this Makefile, run in a copy of the project
+# whose RTL, bench, flow and checks carry release 1.1's patches and those of
+# jd4/, so that no 1.0 or 1.1 file changes. Its stages keep their content
+# stamps, because the copy is made again only when a copied file changes.
+JD4         := $(DESIGN)4
+JD4_ROOT    := build/$(JD4)
+JD4_SRC     := $(JD4_ROOT)/src
+JD4_STAMPS  := $(JD4_ROOT)/stamps
+JD4_PATCHES := $(ECO_PATCHES) jd4/batumira_jd4.patch jd4/batumira_jd4_tb.patch jd4/flow.patch
+JD4_COPY    := Makefile design.json rtl tb flow constraints scripts signoff tests
+JD4_FILES   := $(shell find $(JD4_COPY) -type f)
+JD4_SIGNOFF := signoff run signoff/$(JD4).toml
+JD4_MAKE     = $(MAKE) --no-print-directory -C $(JD4_SRC) BUILD_ROOT=$(CURDIR)/$(JD4_ROOT)
+JD4_ARGS    ?=
+
+# Targets of the copy's Makefile, run on the derivative as jd4-TARGET
+JD4_TARGETS := synth floorplan pdn place groute cts route eco final image check-floorplan \
+               check-floorplan-broken check-floorplan-final check-floorplan-final-broken check-loops \
+               check-loops-broken loop-slack reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
+               clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks
+
+.PHONY: jd4-src jd4-early jd4-signoff-ci jd4-signoff $(addprefix jd4-,$(JD4_TARGETS))
+
+$(JD4_STAMPS)/src.sha: $(JD4_FILES) $(JD4_PATCHES) FORCE
+	$(stamp)
+
+jd4-src: $(JD4_SRC)/patched
+$(JD4_SRC)/patched: $(JD4_STAMPS)/src.sha
+	rm -rf $(JD4_SRC)
+	@mkdir -p $(JD4_SRC)
+	cp -r $(JD4_COPY) $(JD4_SRC)/
+	@for patch in $(JD4_PATCHES); do patch -s -p1 -d $(JD4_SRC) < $$patch || exit 1; done
+	@touch $@
+
+$(addprefix jd4-,$(JD4_TARGETS)): jd4-%: $(JD4_SRC)/patched
+	$(JD4_MAKE) $* $(JD4_ARGS)
+
+jd4-early: jd4-place
+	$(JD4_SIGNOFF) --early $(JD4_ROOT)/place/place.odb
+
+jd4-signoff-ci: jd4-src
+	$(JD4_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(JD4).ci

@@ -733,3 +733,92 @@ across short and long aresetn pulses and 30 seeds of reset_min.
 A planted wiring slip in eco/edit.tcl, which has irq take IRQ_EN[2] in
 place of IRQ_EN[3], is a fault of the sign-off configuration and must
 fail equivalence.
+
+12 Release 2.0: Four-Lane Derivative
+====================================
+
+12.1 Function
+-------------
+
+The derivative ``batumira_jd4`` is the detector of release 1.1 built with
+``LANES`` = 4, as a hard macro of its own. Its ports, registers, clocks,
+resets, modes and number formats are those of release 1.1, and VERSION
+reads 0x00020000, so that software can tell the two blocks apart. Four
+lanes halve the time that a pass holds the lanes, so that a slot can
+iterate eight times (section 12.2). The changes that four lanes bring are
+listed below.
+
+=========================  ===========================================  ===========================================
+Item                       Release 1.0 and 1.1 (two lanes)              Derivative (four lanes)
+=========================  ===========================================  ===========================================
+group                      codes ``2g`` and ``2g + 1`` of one period    codes ``4g`` to ``4g + 3`` of one period
+groups in a pass           352                                          176
+correlation read           one macro of the bank a cycle, ``a`` for     both macros of the bank every cycle, as one
+                           even groups and ``b`` for odd ones           128-bit word
+lane field                 lane ``l`` takes field ``l`` of the macro    lane ``l`` takes field ``l`` of the word,
+                           read, through a 2:1 field multiplexer        lanes 0 and 1 from ``a``, 2 and 3 from ``b``
+extrinsic words a group    1                                            2, the second 17 cycles after the first
+output FIFO and credits    3 words                                      6 words (three groups)
+VERSION                    0x00010000 and 0x00010100                    0x00020000
+=========================  ===========================================  ===========================================
+
+Release 1.0 already reads both correlation macros, one a cycle, so both
+read paths are timed in 1.0 and the derivative adds none. Reading both
+macros in every cycle of a pass changes the power, and the 2:1 field
+multiplexer of the two-lane build is not present. The filter takes the
+two words of a group one after the other (section 3.3): the first word
+leaves 75 cycles after its group issues, as in section 3.5, and the
+second 17 cycles later. The rate of 48 cycles a group and the latency of
+at most 80 cycles are unchanged.
+
+12.2 Pass and Slot Budget
+-------------------------
+
+A pass holds the lanes for 176 x 48 = 8,448 cycles. The bench measures
+this as ``cycles_per_pass``: the spacing from the first extrinsic word of
+a pass's first group to the first word of its last group, plus the last
+group's 48 cycles, over every pass of the workload run. The largest is
+the figure, bounded at 8,448.
+
+A slot's passes follow each other through the decoder. Counted from the
+issue of its first group, a pass's last extrinsic transfer comes at cycle
+175 x 48 + 75 + 17 = 8,492 with dec_ext_ready high. The decoder then
+answers with the next a-priori set, and the next pass issues its first
+group in the cycle of that set's last transfer. The interval ``D`` from a
+pass's last extrinsic transfer to the last a-priori transfer of the next
+set therefore sets the pass period at 8,492 + ``D``. The slot ends with its
+final set (section 3.4), and the next slot's first pass issues 3 cycles
+after the final set's last transfer when that slot is built. A slot of
+eight passes thus takes
+
+``8 x (8,492 + D) + 3`` cycles,
+
+which fits the slot of 82,944 cycles for ``D`` of at most 1,875 cycles.
+The 352 transfers of a set take 352 of them, so the decoder's own time
+between the last extrinsic LLR of a pass and the first a-priori LLR that
+it returns is at most 1,523 cycles. A decoder that needs more delays the
+slots that follow, as any ITER above the budget does.
+
+The bench checks the budget in its p8 run. Its decoder model returns each
+set so that the last transfer comes exactly 1,875 cycles after the pass's
+last extrinsic transfer, and the final set likewise. The figure
+``slot_cycles_iter8`` is the count from the first extrinsic transfer of
+the slot's first pass to the first extrinsic transfer of the next slot's
+first pass, and the run fails if it exceeds 82,944. The RTL gives 82,939.
+
+12.3 Sources
+------------
+
+The derivative's RTL is the 1.0 RTL with release 1.1's register file patch
+and the patch jd4/batumira_jd4.patch, which renames the top to
+``batumira_jd4``, sets ``LANES`` to 4 and sets VERSION. Instance names are
+those of 1.0, so the flow's queries, the loop check and the scan rules
+find them. Any further RTL change must come from a failing test or a
+report and goes into the same patch with its reason. The bench is the
+release 1.1 bench with jd4/batumira_jd4_tb.patch, and the flow and the
+project's own checks are those of 1.0 with jd4/flow.patch, which names the
+level and gives the derivative its outline and lane field. make copies the
+project into build/batumira_jd4/src, applies the patches there and runs
+its Makefile in that copy, so every 1.0 file stays as it is. The cases in
+tests/cases serve both blocks, since a symbol's result does not depend on
+its lane.
