@@ -152,7 +152,9 @@ after a missing last, are not written to the LLR SRAM.
 The register file sits on aclk. Addresses are byte addresses, and
 accesses are 32 bits wide. The map is below. Release 1.1 adds one status
 bit and its enable, and the rows marked 1.1 apply to that release only.
-Every other row applies to both releases.
+Every other row applies to both releases. The four-lane derivative
+``batumira_jd4`` (release 2.0) has the register file of release 1.1, so
+its rows are those marked both or 1.1, with its own VERSION.
 
 =======  ==========  ======  ==========  =======  ==================================================
 Offset   Name        Access  Reset       Release  Fields
@@ -172,6 +174,7 @@ Offset   Name        Access  Reset       Release  Fields
 0x24     SLOTS       RO      0x0000      both     bits 15:0 slots finished since the core's reset
 0x3C     VERSION     RO      0x00010000  1.0      block version
                              0x00010100  1.1      block version
+                             0x00020000  2.0      block version of the four-lane derivative
 =======  ==========  ======  ==========  =======  ==================================================
 
 Registers 0x10 to 0x20 are the staging set. A write to STATUS clears the
