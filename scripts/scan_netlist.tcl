@@ -100,7 +100,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set net [$bterm getNet]
     set members {}
     set visited {}
-    set path_cells {}
     while 1 {
         lassign [shift_loads $net] flops ports
         if {[llength $flops] == 0} {
@@ -120,47 +119,28 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         dict set visited $inst 1
         lappend members $inst
-        lappend path_cells $inst $cells
         set net [[$inst findITerm Q] getNet]
     }
     dict set chains $chain $members
-    dict set shift_cells $chain $path_cells
 }
 
 # ------------------------------------------------------------------------------
 # Comparison with the report
 # ------------------------------------------------------------------------------
 
-# The kit's models change Q in the same time step as the clock edge, so in a
-# zero-delay simulation the next flop takes the new bit if its clock passes
-# three or more tree cells beyond the flop before it (one more for each buffer
-# on the shift path). Such a link would fail the simulation falsely, so it is
-# reported here as a margin below zero.
 set handle [open $output/chains.rpt w]
-puts $handle [format "%-6s %-6s %8s %8s %7s  %s" chain clock traced reported margin "first and last flop"]
+puts $handle [format "%-6s %-6s %8s %8s  %s" chain clock traced reported "first and last flop"]
 set lengths {}
 dict for {chain members} $chains {
-    set clocks {}
-    set margin 99
-    set previous ""
-    foreach {inst cells} [dict get $shift_cells $chain] {
-        lassign [clock_source $inst] port depth
-        lappend clocks $port
-        if {$previous ne ""} { set margin [expr {min($margin, $previous + 2 + $cells - $depth)}] }
-        set previous $depth
-    }
-    set clocks [lsort -unique $clocks]
+    set clocks [lsort -unique [lmap inst $members { lindex [clock_source $inst] 0 }]]
     lassign [expr {[info exists reported($chain)] ? $reported($chain) : {- -}}] domain count
-    puts $handle [format "%-6d %-6s %8d %8s %7d  %s %s" $chain [join $clocks ,] [llength $members] $count $margin \
+    puts $handle [format "%-6d %-6s %8d %8s  %s %s" $chain [join $clocks ,] [llength $members] $count \
         [[lindex $members 0] getName] [[lindex $members end] getName]]
     if {$count ne [llength $members]} {
         lappend errors "chain $chain has [llength $members] flops, the report gives $count"
     }
     if {$clocks ne [list $domain]} {
         lappend errors "chain $chain is clocked from {$clocks}, the report gives $domain"
-    }
-    if {$margin < 0} {
-        lappend errors "chain $chain has a link with a clock tree too deep for a zero-delay simulation"
     }
     lappend lengths "+length$chain=[llength $members]"
 }

@@ -58,12 +58,22 @@ models=(
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
+# The scan flip-flop comes from tests/scan_shift_cells.v with its
+# clock-to-Q delay, so the kit's own model of it is renamed in a run-time
+# copy of the cell models.
+sed 's/^module sg13g2_sdfrbpq_1 (/module sg13g2_sdfrbpq_1_kit (/' "${models[0]}" > "$output/sg13g2_stdcell.v"
+if cmp -s "${models[0]}" "$output/sg13g2_stdcell.v"; then
+    echo "scan_shift: error: no model of sg13g2_sdfrbpq_1 found in ${models[0]}"
+    exit 2
+fi
+models[0]=$output/sg13g2_stdcell.v
+
 # The cell models print a "sorry" for every ifnone path, and those lines are
 # dropped.
 rm -f "$output/scan_shift.vvp"
 status=0
 iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$output/scan_shift.vvp" \
-    tests/scan_shift_tb.sv "$netlist" "${models[@]}" > "$output/iverilog.log" 2>&1 || status=$?
+    tests/scan_shift_tb.sv "$netlist" tests/scan_shift_cells.v "${models[@]}" > "$output/iverilog.log" 2>&1 || status=$?
 grep -v "sorry: ifnone" "$output/iverilog.log" > "$output/compile.log" || true
 if [[ $status != 0 || ! -s $output/scan_shift.vvp ]]; then
     tail -20 "$output/compile.log"
