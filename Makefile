@@ -410,11 +410,20 @@ early: $(PLACE_ODB)
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 
-# Every step runs, and any failure fails CI.
+# Every step runs, and any failure fails CI. The derivative's steps run
+# beside those of 1.0 and 1.1, each list in order.
 ci:
-	$(MAKE) -k --no-print-directory signoff-ci eco-signoff-ci place early check-floorplan check-floorplan-broken \
+	$(MAKE) -k -j 2 --no-print-directory ci-main ci-jd4
+
+.PHONY: ci-main ci-jd4
+ci-main:
+	$(MAKE) -k -j 1 --no-print-directory signoff-ci eco-signoff-ci place early check-floorplan check-floorplan-broken \
 	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
 	    power-sources power-sources-broken
+
+ci-jd4:
+	$(MAKE) -k -j 1 --no-print-directory jd4-signoff-ci jd4-place jd4-early jd4-check-floorplan \
+	    jd4-check-floorplan-broken jd4-power-sources
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -453,6 +462,7 @@ signoff:
 	slow=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
 	fast=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \
 	$(MAKE) -k --no-print-directory eco-checks ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || status=1; \
+	$(MAKE) --no-print-directory jd4-signoff || status=1; \
 	exit $$status
 
 signoff-checks: check-floorplan check-floorplan-final check-floorplan-final-broken check-loops \
@@ -468,7 +478,7 @@ image: $(PLACE_ODB)
 	    -rd lefs=$(BUILD_ROOT)/place/lefs.txt -rd image=$(BUILD_ROOT)/place/layout.png
 
 clean:
-	rm -rf $(BUILD_ROOT) $(ECO_ROOT)
+	rm -rf $(BUILD_ROOT) $(ECO_ROOT) build/$(DESIGN)4
 
 # ------------------------------------------------------------------------------
 # Accumulator loops and reset
@@ -838,3 +848,21 @@ jd4-early: jd4-place
 
 jd4-signoff-ci: jd4-src
 	$(JD4_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(JD4).ci
+
+# The derivative's layout, its sign-off run and the project's own checks on
+# it, which read the command's SPEF. Any failure fails the target.
+JD4_SIGNOFF_OUT := build/signoff/$(JD4)
+JD4_SIGNOFF_LOG := $(JD4_ROOT)/signoff.log
+JD4_FINAL       := $(CURDIR)/$(JD4_ROOT)/final
+
+jd4-signoff: jd4-final
+	@status=0; \
+	$(JD4_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(JD4_SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    < /dev/null > $(JD4_SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -40 $(JD4_SIGNOFF_LOG); \
+	slow=$$(ls $(CURDIR)/$(JD4_SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
+	fast=$$(ls $(CURDIR)/$(JD4_SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \
+	$(MAKE) -k --no-print-directory jd4-signoff-checks JD4_ARGS="LOOP_NETLIST=$(JD4_FINAL)/final.v \
+	    LOOP_SPEF=$$slow SCAN_ODB=$(JD4_FINAL)/final.odb BALANCE_ODB=$(JD4_FINAL)/final.odb \
+	    BALANCE_SPEF_SLOW=$$slow BALANCE_SPEF_FAST=$$fast" || status=1; \
+	exit $$status
