@@ -173,3 +173,33 @@ E5    Stitching the new flops into the chain that passes          low       The 
       nearest could put them in a clk chain under the notch,                register file, on that flop's leaf clock net.           (chain 7 with 200 flops), run 10
       mixing clocks in a chain.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
+
+
+5 Release 2.0 Review
+====================
+
+The plan's release 2.0 section, the four-lane derivative ``batumira_jd4``,
+was read against the requirements and the rest of the plan by a reviewer
+who had no part in it. The findings and the tests or runs that cover them
+are below.
+
+====  ==========================================================  ========  ======================================================  ============================================  ========
+No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
+====  ==========================================================  ========  ======================================================  ============================================  ========
+D1    A decoder budget of 1,920 cycles a pass ignores the 352     high      The budget is the interval from a pass's last           bench run ``p8`` of the derivative: figure    passed  
+      a-priori transfers and the drain of the last group, so                extrinsic transfer to the last a-priori transfer of     ``slot_cycles_iter8`` at most 82,944 with
+      eight passes take about 85,960 cycles and the slots fall              the next set, at most 1,875 cycles, of which 1,523      the decoder at 1,875 cycles; figure
+      behind.                                                               are the decoder's own (specification 12.2).             ``cycles_per_pass`` at most 8,448 (82,939
+                                                                                                                                    and 8,448 at commit e2144cb)
+D2    Lanes east of the c1 macros would pull u_sram_c0b's 64      medium    All four lanes stay in the lane field between the       ``make jd4-check-floorplan`` with the lane    passed  
+      bits 900 um through the lane field and put the broadcast              correlation rows, which takes the outline's added       field's density; placement maps, worst paths
+      copies 500 um from their lanes, in a region that                      height (322.7 um against 250), with the broadcast       and picture in run 12
+      already holds the builder, sequencer, filter and                      register copy in each lane. The east region keeps its
+      register file.                                                        1.0 contents.
+D3    If the trials' difference were all lanes, a lane would      low       The trial synthesis decides, and the planned size,      cell counts by module at synthesis and        passed  
+      cost 6,580 cells and the block about 51,000, with a                   outline, chains and power follow from it.               placement in run 12; outline from the
+      larger outline than planned.                                                                                                  derivative's own netlist
+D4    The latency was quoted as 75 and 72, section 3 said both    low       The specification's budget table (75) is the figure;    placed and routed timing of the derivative    passed  
+      bank macros are read every cycle in 1.0, and the                      1.0 reads one macro a cycle and the derivative both     at the slow corner and its workload power,
+      derivative's view set was not described.                              (specification 12.1). The view set is that of 1.1.      run 13: setup +0.219 ns, 66.16 mW
+====  ==========================================================  ========  ======================================================  ============================================  ========

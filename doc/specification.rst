@@ -225,8 +225,8 @@ for each code (12-bit I in bits 11:0, 12-bit Q in bits 23:12, bits 31:24
 zero). The fields of codes ``4c`` and ``4c + 1`` sit in the ``a`` macro of the
 bank and those of ``4c + 2`` and ``4c + 3`` in the ``b`` macro. With two lanes
 a group reads one macro of its bank each cycle, ``a`` for even groups and
-``b`` for odd ones, and each lane takes its own field. With four lanes both
-macros would be read as one word. The mean and variance of the term's neighbour are broadcast to every lane
+``b`` for odd ones, and each lane takes its own field. With four lanes
+(section 12) both macros are read as one word. The mean and variance of the term's neighbour are broadcast to every lane
 through a register next to each lane.
 
 The lane pipeline is the SRAM output register, the lane's field and
@@ -540,7 +540,8 @@ With two lanes a pass takes 16,896 cycles, so four passes take 67,584 of
 a slot's 82,944 cycles before the decoder's own time between passes is
 counted. The ITER register allows up to eight passes, and a slot that runs
 more than the slot time allows delays the slots after it. The per-group rate of 48 cycles and the
-latency of section 3.5 are unchanged.
+latency of section 3.5 are unchanged. The four-lane derivative of section
+12 serves eight passes in a slot.
 
 
 10 Verification
@@ -568,7 +569,7 @@ reset_min        minimum-length resets alone and together from random state
 axi              register map, strobes, errors, same-cycle read and write
 p8               eight passes of one slot, then the single pass of case rnd, in which
                  most LLR products lie one or two LSBs below their rounding point
-taken            release 1.1 only: STATUS.TAKEN and irq, section 11.4
+taken            releases 1.1 and 2.0: STATUS.TAKEN and irq, section 11.4
 ===============  ==================================================================
 
 The project's own checks cover what the sign-off command does not judge.
@@ -592,7 +593,8 @@ Check                            Content
 ===============================  =====================================================
 
 Each check has a target that runs it on a damaged input and expects it to
-fail. The design is one flat level, so flat timing across a hierarchy does
+fail. The same checks run on the four-lane derivative as ``make
+jd4-TARGET`` (section 12.3). The design is one flat level, so flat timing across a hierarchy does
 not apply.
 
 The sign-off mutants check passes its bars in run 07 (commit 488186c)
@@ -822,3 +824,176 @@ project into build/batumira_jd4/src, applies the patches there and runs
 its Makefile in that copy, so every 1.0 file stays as it is. The cases in
 tests/cases serve both blocks, since a symbol's result does not depend on
 its lane.
+
+12.4 Size
+---------
+
+The derivative was planned at about 47,000 placed cells. The trial of run
+12 (commit c8390ea) counted the cells of each module in the synthesized
+netlist and after placement, with scripts/module_cells.py, and set them
+beside the same counts of the two-lane block at the same stages (the
+release 1.0 build of run 11). A cell without a module in its name is
+counted with the named register, latch, clock gate or tie cell nearest
+downstream of it.
+
+=======================  ==========  ==========  ==========  ==========
+Module                   Synthesis   Synthesis   Placement   Placement
+                         2 lanes     4 lanes     2 lanes     4 lanes
+=======================  ==========  ==========  ==========  ==========
+lanes (all)              8,324       16,628      9,759       19,439
+lane clock gates         5           9           8           12
+``u_builder``            10,469      10,452      12,889      12,847
+``u_filter``             4,436       4,914       5,435       6,102
+``u_seq``                777         775         1,073       1,083
+``u_dec``                211         410         300         606
+``u_regs``               247         254         391         399
+``u_fe``                 166         166         233         230
+top level                2,382       2,455       3,998       4,131
+SRAM wrapper tie cells   0           0           1,408       1,408
+others                   134         131         638         640
+total                    27,151      36,194      36,132      46,897
+=======================  ==========  ==========  ==========  ==========
+
+A lane costs 4,157 synthesized and 4,840 placed cells, against the plan's
+4,300. The filter's capture of four lanes and its second word add 667
+placed cells, and the output FIFO's three extra words 306. The derivative places at 46,897 cells, so
+the planned 47,000 stands and the 51,000 of the plan's worst case does not
+arise. Its scan-replaced cell area is 632,411 um\ :sup:`2`, against the
+plan's 0.62 mm\ :sup:`2`.
+
+12.5 Outline and Floorplan
+--------------------------
+
+The outline follows section 7.1 from the derivative's own scan-replaced
+cell area, with the rules of the two-lane block: bounding box 1.4:1, notch
+of 40% by 45% at the upper right, 53% utilization over the L at the
+floorplan.
+
+=====================================  ======================
+Figure                                 Value
+=====================================  ======================
+die bounding box                       2,395.20 x 1,712.34 um
+core bounding box                      2,385.60 x 1,704.78 um
+core area of the L                     3,328,129 um2
+notch of the die                       958.08 x 771.12 um
+utilization over the L                 52.97%
+lane field height                      322.7 um
+channels for the MF and front end      150.4 um
+=====================================  ======================
+
+The macros keep the arrangement of section 7.2, computed from the LEF
+sizes and the outline. The MF and front-end channels keep the two-lane
+block's 150 um, so all the height that the outline gains goes to the lane
+field between the correlation rows, which grows from 250 to 322.7 um.
+Each cycle 64 bits go from each ``a`` macro to lanes 0 and 1 and 64 bits
+from each ``b`` macro to lanes 2 and 3, through the bank multiplexer, and
+the 18-bit mean and variance reach the broadcast registers inside each
+lane. All four lanes are placed in the lane field, and the region east of
+the c1 bank keeps the builder, sequencer, filter, decoder interface and
+register file. The lanes' results go to the filter under the notch. Pin
+edges and the order of the pins within each interface are those of the
+two-lane block. The scan chains are seven clk chains of 668 or 669
+flip-flops and one aclk chain of 200.
+
+12.6 Verification
+-----------------
+
+The bench of the derivative is the release 1.1 bench with
+jd4/batumira_jd4_tb.patch, and it checks VERSION as 0x00020000. Every
+extrinsic word is compared bit-exact in all twelve runs, and every pass
+must end after 176 groups of two words. With dec_ext_ready high the
+second word of a group must come exactly 17 cycles after the first, and
+under back-pressure no later than that once ready has stayed high since
+the first word. The workload run prints ``cycles_per_pass``. In the p8 run
+the decoder returns every set, the final one included, 1,875 cycles after
+the last extrinsic transfer of the pass, and the run prints
+``slot_cycles_iter8`` and fails above 82,944. In the taken run the final
+set of wl0 is held until the taps of wl3 are in, because four lanes would
+otherwise finish wl0 before the builder frees the tap SRAM, and the case
+of early taps behind a bank in use would not arise.
+
+The figures on the derivative's RTL are below (commit e2144cb).
+
+=====================  ==========  ==========
+Figure                 Bound       Measured
+=====================  ==========  ==========
+cycles_per_group       48          48
+apr_to_ext_cycles      80          75
+cycles_per_pass        8,448       8,448
+slot_cycles_iter8      82,944      82,939
+=====================  ==========  ==========
+
+In p8 the last extrinsic word of every pass comes 8,417 cycles after its
+first, passes start 10,367 cycles apart, and rnd's first word comes 78
+cycles after the final set of p8, as section 12.2 derives. Each new check
+was seen to fail on a bad setting of the bench's own limits, which only
+plusargs outside the sign-off runs set: ``+apr_interval=1876`` gives a
+slot of 82,947 cycles, ``+pass_groups=175`` and ``+word_cycles=16`` fail
+the group checks, and ``+latency_limit=77`` fails the start of rnd.
+
+Coverage reaches 99.68% of lines and 98.50% of branches, and 27 of 30
+mutants and 17 of 20 in control logic are caught. Four survivors are
+those of section 10 (all but lane 1's valid pipe), and two are new.
+
+=========================================  ==================================================================
+Survivor                                   Reason it survives
+=========================================  ==================================================================
+u_sram_llr A_REN held high                 as in section 10
+u_seq.filter_drain past zero               as in section 10
+u_seq.bank_state, bank 1 not freed         as in section 10
+u_seq.commit_guard never set               as in section 10
+g_lane[2] mf_hold_im load inverted         the register takes the lane's MF value in every cycle but the
+                                           group's first term, and that value stays the same through the
+                                           group, because stalls act only between groups. The stalls and
+                                           reset_min runs with seeds 1 to 8 did not catch it, and no better
+                                           test has been found.
+g_lane[0] sum_im bit 0 inverted            the sum is rounded by 3 bits, and bit 0 never changes the rounded
+                                           value. One sign-off run proved it equivalent and the run above
+                                           left the proof undecided, so it counts as a survivor.
+=========================================  ==================================================================
+
+12.7 Freeze
+-----------
+
+The derivative's sources are frozen at commit aab2cee, after its first
+full pass (run 13). Its RTL patch is the one of commit c8390ea, and no RTL
+change was needed for placement or the first pass. The outline is frozen
+from that netlist's 632,410.9 um\ :sup:`2` of scan-replaced cells, which
+flow.patch holds as the figure of section 7.1, so later netlists keep the
+die below. The sign-off configuration holds the bounding box as a goal on
+die_area_um2 (4,101,396.8 um\ :sup:`2`). A later change to the
+derivative's patches needs a reason from a report, a review or a failing
+test.
+
+=====================================  ======================
+Figure                                 Value
+=====================================  ======================
+die bounding box                       2,395.20 x 1,712.34 um
+notch of the die                       958.08 x 771.12 um
+core area of the L                     3,328,129 um2
+utilization over the L at floorplan    52.97%
+=====================================  ======================
+
+12.8 First Full Pass
+--------------------
+
+The first full pass of the derivative (run 13) was signed off with
+SIGNOFF PASS and nothing pending, and every own check passed on its
+layout. Its figures are below.
+
+=====================================  ======================
+Figure                                 Value
+=====================================  ======================
+setup slack, slow corner               +0.219 ns
+hold slack, worst corner and mode      +0.028 ns
+cells in the final netlist             49,156
+cell area                              786,103 um2
+utilization over the L, no fill        57.59%
+workload power, typical corner         66.16 mW
+static IR drop, worst rail             0.171%
+accumulator loop slack, slow corner    +1.192 ns
+=====================================  ======================
+
+The workload power rises from the two-lane block's 50.43 mW because the
+lanes double and both correlation macros are read in every cycle of a
+pass.

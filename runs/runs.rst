@@ -43,6 +43,11 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 10    eac85e4, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
 11    4b473be, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
 11    4b473be, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
+12    c8390ea, 4 lanes     placement     -0.001     -0.001      --         --        --     46,897        0.716
+12    c8390ea, 4 lanes     global route  -0.973     -55.30      --         0         --     46,897        0.716
+13    c8390ea, 4 lanes     clock tree    +0.003     0.000       +0.017     --        --     --            --
+13    c8390ea, 4 lanes     eco           +0.219     0.000       +0.028     --        0      --            --
+13    8b59104, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -58,3 +63,7 @@ Its 1.1 eco row is the last report of the ECO's repair rounds.
 
 Run 11 repeated run 10 on commit 4b473be with the same figures, and wrote
 and read back the views of release 1.1.1 for both layouts.
+
+Runs 12 and 13 are the four-lane derivative batumira_jd4 (release 2.0).
+Its placed cells come from the placed database and its sign-off cells from
+the final netlist without fill, antenna diodes included.

@@ -29,3 +29,20 @@ batumira_jd-eco,setup_slack_ns,0.158966
 batumira_jd-eco,synth_cells,27118
 batumira_jd-eco,timed_endpoints,17348
 batumira_jd-eco,wire_length_um,2.32181e+06
+batumira_jd4,bench_apr_to_ext_cycles,75
+batumira_jd4,bench_cycles_per_group,48
+batumira_jd4,bench_cycles_per_pass,8448
+batumira_jd4,bench_slot_cycles_iter8,82939
+batumira_jd4,cell_area_um2,786103
+batumira_jd4,core_area_um2,4.06692e+06
+batumira_jd4,die_area_um2,4.1014e+06
+batumira_jd4,excepted_endpoints,434
+batumira_jd4,exceptions,8
+batumira_jd4,hold_slack_ns,0.027663
+batumira_jd4,max_delays_ns,24
+batumira_jd4,period_ns,8.138
+batumira_jd4,power_mw,66.1608
+batumira_jd4,setup_slack_ns,0.218681
+batumira_jd4,synth_cells,36194
+batumira_jd4,timed_endpoints,21132
+batumira_jd4,wire_length_um,2.79251e+06
