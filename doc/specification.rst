@@ -942,11 +942,14 @@ u_sram_llr A_REN held high                 as in section 10
 u_seq.filter_drain past zero               as in section 10
 u_seq.bank_state, bank 1 not freed         as in section 10
 u_seq.commit_guard never set               as in section 10
-g_lane[2] mf_hold_im load inverted         the register takes the lane's MF value in every cycle but the
-                                           group's first term, and that value stays the same through the
-                                           group, because stalls act only between groups. The stalls and
-                                           reset_min runs with seeds 1 to 8 did not catch it, and no better
-                                           test has been found.
+g_lane[2] mf_hold_im load inverted         the register takes the lane's MF input in every cycle but the
+                                           group's first term, and the held value is used four cycles after
+                                           that term. The sequencer changes the MF input once a group, for
+                                           the next group, from a fetch that it starts at term 2 of its own
+                                           count, which reaches the lane after that use (read from the RTL).
+                                           Stalls act only between groups. The stalls and reset_min runs
+                                           with seeds 1 to 8 did not catch it, and no better test has been
+                                           found.
 g_lane[0] sum_im bit 0 inverted            the sum is rounded by 3 bits, and bit 0 never changes the rounded
                                            value. One sign-off run proved it equivalent and the run above
                                            left the proof undecided, so it counts as a survivor.
