@@ -714,3 +714,50 @@ The following stay open. A path from an input port to an output port
 driver and load only. The tables between the characterization points are
 not compared with the block. The shift models carry no internal power,
 because no activity of the shift mode was simulated.
+
+11 Release 2.0 (Preliminary)
+============================
+
+Release 2.0 is the four-lane derivative ``batumira_jd4`` (specification
+section 12), a macro of its own for chips whose carriers need eight
+passes a slot. Its sources and outline are frozen, and its first full
+pass is signed off (run 13). Its hand-off views are not written yet, so
+the figures below are for floorplanning and for the decoder's design.
+
+====================================  ==================================================
+Item                                  batumira_jd4
+====================================  ==================================================
+macro and GDS cell                    batumira_jd4
+outline                               L, bounding box 2,395.20 x 1,712.34 um, notch
+                                      958.08 x 771.12 um at the upper right
+pins                                  the same ports, edges and order within each
+                                      interface as release 1.1, placed by the 1.0
+                                      rules on the larger outline
+supply                                TopMetal1 straps at the 75.6 um pitch of 1.0
+registers                             those of release 1.1, VERSION 0x00020000
+pass                                  176 groups, 8,448 cycles, two extrinsic words a
+                                      group, the second 17 cycles after the first
+decoder interval for eight passes     at most 1,875 cycles from a pass's last
+                                      extrinsic transfer to the last a-priori transfer
+                                      of the next set, 1,523 of them the decoder's own
+scan chains                           seven clk chains of 668 or 669 flip-flops and
+                                      one aclk chain of 200
+====================================  ==================================================
+
+The decoder interval holds for each set after every pass, the final set
+included, and gives a slot of 82,939 cycles against 82,944 (specification
+section 12.2). A decoder that needs more delays every later slot.
+
+The layout's figures from run 13 are below.
+
+====================================  ====================
+Figure                                batumira_jd4 (run 13)
+====================================  ====================
+setup WNS, func, slow                 +0.219 ns
+hold WNS, func and shift, fast        +0.028 ns
+setup WNS, shift, slow                +3.191 ns
+clock insertion clk / aclk, slow      2.196 / 2.215 ns
+aclk minus clk, slow / fast           +19 / -13 ps
+static IR drop, VDD / VSS             0.108% / 0.171%
+power, workload, typical (est.)       66.16 mW
+====================================  ====================
