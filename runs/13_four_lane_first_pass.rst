@@ -142,7 +142,25 @@ flip-flop a model of its own with a 100 ps clock-to-Q delay
 of run 11 still shifts every chain, CI's failing cases (a cut scan input,
 a short chain) are still rejected, and the four-lane layout passes.
 
-5 Not Run
+5 Clean Rebuild
+===============
+
+``make signoff RECORD=1`` was then run on a clean clone of commit c586d05
+with 8 threads. It rebuilt 1.0, built the ECO of 1.1 on it and the
+derivative from scratch, and ran the command and the own checks on all
+three layouts in 168 minutes::
+
+    SIGNOFF PASS batumira_jd: 28 passed
+    SIGNOFF PASS batumira_jd-eco: 30 passed
+    SIGNOFF PASS batumira_jd4: 28 passed
+
+Every own check passed on each layout, the derivative's eco database was
+byte-equal to that of this run, and runs/signoff.csv came out byte-equal
+to the committed file, so the figures of runs 11 and 13 repeat. The lock
+check had nothing to compare in the clone, which has no locked copy
+beside it.
+
+6 Not Run
 =========
 
 The hand-off views of the derivative (LEF, Liberty models, SPEF and SDC)

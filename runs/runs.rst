@@ -48,6 +48,7 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 13    c8390ea, 4 lanes     clock tree    +0.003     0.000       +0.017     --        --     --            --
 13    c8390ea, 4 lanes     eco           +0.219     0.000       +0.028     --        0      --            --
 13    8b59104, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
+13    c586d05, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -66,4 +67,6 @@ and read back the views of release 1.1.1 for both layouts.
 
 Runs 12 and 13 are the four-lane derivative batumira_jd4 (release 2.0).
 Its placed cells come from the placed database and its sign-off cells from
-the final netlist without fill, antenna diodes included.
+the final netlist without fill, antenna diodes included. Its second sign-off
+row is the clean ``make signoff`` of section 5 of its record, which also
+repeated the 1.0 and 1.1 figures of run 11.
