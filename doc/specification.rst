@@ -963,8 +963,9 @@ full pass (run 13). Its RTL patch is the one of commit c8390ea, and no RTL
 change was needed for placement or the first pass. The outline is frozen
 from that netlist's 632,410.9 um\ :sup:`2` of scan-replaced cells, which
 flow.patch holds as the figure of section 7.1, so later netlists keep the
-die below. The sign-off configuration holds the bounding box as a goal on
-die_area_um2 (4,101,396.8 um\ :sup:`2`). A later change to the
+die below. The derivative's locked limits hold the bounding box as a goal
+on die_area_um2 (4,101,396.8 um\ :sup:`2`), and the slot budget as a goal
+on bench_slot_cycles_iter8 (at most 82,944 cycles). A later change to the
 derivative's patches needs a reason from a report, a review or a failing
 test.
 

@@ -71,3 +71,16 @@ max    = 80
 [[goal]]
 figure = "bench_cycles_per_pass"
 max    = 8448
+
+# Eight passes in a slot of 82,944 cycles, decoder answering at the
+# budget's interval
+[[goal]]
+figure = "bench_slot_cycles_iter8"
+max    = 82944
+
+# Outline frozen from the derivative's netlist: bounding box
+# 2,395.20 x 1,712.34 um of the L that 53% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+min    = 4101390
+max    = 4101400

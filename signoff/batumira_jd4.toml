@@ -13,11 +13,3 @@ patience = 4
 synth = "build/batumira_jd4/synth/synth.v"
 odb   = "build/batumira_jd4/final/final.odb"
 gds   = "build/batumira_jd4/final/final.gds"
-
-# Outline frozen from the derivative's netlist (specification, section 12.7):
-# bounding box 2,395.20 x 1,712.34 um of the L that 53% starting
-# utilization gives (notch 958.08 x 771.12 um)
-[[goal]]
-figure = "die_area_um2"
-min    = 4101390
-max    = 4101400
