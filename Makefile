@@ -206,7 +206,7 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha $(VIEWS)/$(DESIGN)_slow.spef
 # workload activity in sign-off's results. Each characterization point is
 # then timed in a session of its own with one corner loaded, MODEL_JOBS at
 # a time, and each pair of libraries is written from its points.
-MODEL_POINTS  := nominal clock16 clock8 clock2 data16 data8 data2 data1
+MODEL_POINTS  := nominal clock16 clock8 clock2 clock1 data16 data8 data2 data1
 MODEL_JOBS    ?= 4
 MODEL_THREADS ?= 2
 MODELS        := $(foreach corner,slow fast,$(foreach mode,func shift,$(if $(filter func,$(mode)),,$(mode)_)$(corner)))
@@ -240,18 +240,25 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 
 views: $(VIEWS)/$(DESIGN).gds $(call MODEL_FILES,$(VIEWS)) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_shift.sdc
 
-READ_BACK := $(VIEWS)/read_back
-READ_RUNS := $(foreach step,block chip,$(foreach mode,func shift,$(foreach corner,slow fast,$(step) $(mode) $(corner))))
+READ_BACK   := $(VIEWS)/read_back
+READ_POINTS := nominal weak between
+read_runs    = $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach point,$(READ_POINTS),$(1) $(mode) $(corner) $(point))))
 
 # $(call read_timing,BUILD_FOLDER,SIGNOFF_RESULTS,READ_BACK) times every port
 # of the block as sign-off does and of its models as the chip does, in each
-# mode and at each corner.
+# mode, at each corner and at each read-back point. The chip's budgets away
+# from the nominal point count from the block's clock arrival there, so the
+# block runs first.
 define read_timing
 	@mkdir -p $(3)
-	@echo $(READ_RUNS) | xargs -P $(MODEL_JOBS) -n 3 sh -c 'if [ $$0 = block ]; \
-	    then tool="openroad -no_init -threads $(MODEL_THREADS) -exit"; else tool="sta -no_init -no_splash -exit"; fi; \
-	    BUILD_ROOT=$(1) SIGNOFF_RESULTS=$(2) READ_BACK=$(3) THREADS=$(MODEL_THREADS) READ_STEP=$$0 READ_MODE=$$1 \
-	    READ_CORNER=$$2 $$tool scripts/read_timing.tcl > $(3)/$$0_$$1_$$2.log 2>&1 || { tail -20 $(3)/$$0_$$1_$$2.log; exit 255; }'
+	@for step in block chip; do \
+	    if [ $$step = block ]; then runs="$(call read_runs,block)"; else runs="$(call read_runs,chip)"; fi; \
+	    echo $$runs | xargs -P $(MODEL_JOBS) -n 4 sh -c 'if [ $$0 = block ]; \
+	        then tool="openroad -no_init -threads $(MODEL_THREADS) -exit"; else tool="sta -no_init -no_splash -exit"; fi; \
+	        BUILD_ROOT=$(1) SIGNOFF_RESULTS=$(2) READ_BACK=$(3) THREADS=$(MODEL_THREADS) READ_STEP=$$0 READ_MODE=$$1 \
+	        READ_CORNER=$$2 READ_POINT=$$3 $$tool scripts/read_timing.tcl > $(3)/$$0_$$1_$$2_$$3.log 2>&1 \
+	        || { tail -20 $(3)/$$0_$$1_$$2_$$3.log; exit 255; }' || exit 1; \
+	done
 endef
 
 # The views are read as the chip reads them and set beside sign-off's
@@ -278,9 +285,12 @@ define read_damaged
 	    [ -f $(READ_BACK)/$(1)/$$file ] || cp $(VIEWS)/$$file $(READ_BACK)/$(1)/; \
 	done; done
 	cp $(READ_BACK)/*.tsv $(READ_BACK)/netlist.txt $(READ_BACK)/netlist.log $(READ_BACK)/$(1)/
-	READ_STEP=chip READ_MODE=$(2) READ_CORNER=$(3) READ_MODELS=$(READ_BACK)/$(1) READ_BACK=$(READ_BACK)/$(1) \
-	    SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) sta -no_init -no_splash -exit scripts/read_timing.tcl \
-	    > $(READ_BACK)/$(1)/chip.log 2>&1 || (tail -20 $(READ_BACK)/$(1)/chip.log; exit 1)
+	@for point in $(READ_POINTS); do \
+	    READ_STEP=chip READ_MODE=$(2) READ_CORNER=$(3) READ_POINT=$$point READ_MODELS=$(READ_BACK)/$(1) \
+	        READ_BACK=$(READ_BACK)/$(1) SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) sta -no_init -no_splash -exit \
+	        scripts/read_timing.tcl > $(READ_BACK)/$(1)/chip_$$point.log 2>&1 \
+	        || { tail -20 $(READ_BACK)/$(1)/chip_$$point.log; exit 1; }; \
+	done
 	@if READ_MODELS=$(READ_BACK)/$(1) READ_BACK=$(READ_BACK)/$(1) READ_REPORT=$(READ_BACK)/$(1)/read_back.rpt \
 	    SIGNOFF_RESULTS=$(SIGNOFF_RESULTS) $(OPENROAD) scripts/read_views.tcl > $(READ_BACK)/$(1)/macro.log 2>&1; then \
 	    echo "read_views passed the $(1) case"; exit 1; fi
@@ -818,14 +828,17 @@ JD4_PATCHES := $(ECO_PATCHES) jd4/batumira_jd4.patch jd4/batumira_jd4_tb.patch j
 JD4_COPY    := Makefile design.json rtl tb flow constraints scripts signoff tests
 JD4_FILES   := $(shell find $(JD4_COPY) -type f)
 JD4_SIGNOFF := signoff run signoff/$(JD4).toml
-JD4_MAKE     = $(MAKE) --no-print-directory -C $(JD4_SRC) BUILD_ROOT=$(CURDIR)/$(JD4_ROOT)
+JD4_MAKE     = $(MAKE) --no-print-directory -C $(JD4_SRC) BUILD_ROOT=$(CURDIR)/$(JD4_ROOT) \
+               SIGNOFF_RESULTS=$(CURDIR)/$(JD4_SIGNOFF_OUT)
 JD4_ARGS    ?=
 
 # Targets of the copy's Makefile, run on the derivative as jd4-TARGET
 JD4_TARGETS := synth floorplan pdn place groute cts route eco final image check-floorplan \
                check-floorplan-broken check-floorplan-final check-floorplan-final-broken check-loops \
                check-loops-broken loop-slack reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
-               clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks
+               clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks \
+               views read-views read-views-broken read-views-antenna-broken read-views-derate-broken \
+               read-views-power-broken read-views-scan-broken
 
 .PHONY: jd4-src jd4-early jd4-signoff-ci jd4-signoff $(addprefix jd4-,$(JD4_TARGETS))
 

@@ -29,12 +29,13 @@ set points {
              clock16    sg13g2_buf_16  sg13g2_buf_4   0.020
              clock8     sg13g2_buf_8   sg13g2_buf_4   0.020
              clock2     sg13g2_buf_2   sg13g2_buf_4   0.020
+             clock1     sg13g2_buf_1   sg13g2_buf_4   0.020
              data16     sg13g2_buf_4   sg13g2_buf_16  0.005
              data8      sg13g2_buf_4   sg13g2_buf_8   0.050
              data2      sg13g2_buf_4   sg13g2_buf_2   0.100
              data1      sg13g2_buf_4   sg13g2_buf_1   0.200
 }
-set clock_points {clock16 clock8 nominal clock2}
+set clock_points {clock16 clock8 nominal clock2 clock1}
 set data_points  {data16 data8 nominal data2 data1}
 
 foreach {name clock_driver data_driver load} $points {
@@ -184,7 +185,7 @@ if {$step eq "measure"} {
     }
 
     # Paths from an input port to an output port (the resets in the shift
-    # mode, through the registers' asynchronous clear) at the nominal point
+    # mode, through the registers' asynchronous clear)
     proc measure_through {inputs outputs} {
         set clock [lindex [names [all_clocks]] 0]
         set_input_delay 0 -clock $clock [get_ports $inputs]
@@ -231,7 +232,7 @@ if {$step eq "measure"} {
     measure_all $data_inputs $outputs derated
     unset_timing_derate
     measure_all $data_inputs $outputs underated
-    if {$point eq "nominal"} { measure_through $data_inputs $outputs }
+    measure_through $data_inputs $outputs
 
     # Insertion at the registers, without derates
     foreach clock [names [all_clocks]] {
@@ -248,7 +249,7 @@ if {$step eq "measure"} {
         set held [lmap port $held_ports { if {$port ni $data_inputs} { error "$port is no data input" }; set port }]
         foreach port $held { unset_case_analysis [get_ports $port] }
         measure_all $held {} underated
-        if {$point eq "nominal"} { measure_through $held $outputs }
+        measure_through $held $outputs
         foreach line [lsearch -all -inline -regexp $lines {^\s*set_timing_derate\s}] { eval $line }
         measure_all $held {} derated
     }
@@ -303,7 +304,7 @@ foreach point [dict keys $point_setting] {
             }
             through {
                 lassign $fields - port output_port data_edge output_edge side arrival slew
-                dict set through [list $output_port $port $side] $output_edge $data_edge [list $arrival $slew]
+                dict set through [list $output_port $port $side] $output_edge $data_edge $point [list $arrival $slew]
             }
             default { error "unread line in $path: $line" }
         }
@@ -590,9 +591,28 @@ proc clock_groups {pin} {
     return $lines
 }
 
-# An arc from an input port to an output is taken at the nominal point
-# only, so its tables hold one figure. A non-unate arc gives each output
-# edge the worse of the two input edges.
+# An arc from an input port to an output gets a table over the input's slew
+# and the output's load. The data points change both at once, so the load's
+# share of each point is taken from a clock-to-output arc of the same output,
+# which ends in the same output stage, and the rest is the slew's share. A
+# non-unate arc gives each output edge the input edge that is worse at the
+# nominal point.
+proc load_share {output output_edge side item point} {
+    foreach key [lsort [dict keys $::delays]] {
+        lassign $key name clock clock_edge delay_side
+        if {$name ne $output || $delay_side ne $side || ![dict exists $::delays $key $output_edge]} continue
+        return [expr {[delay_figure $name $clock $clock_edge $output_edge $side $item $point] \
+                      - [delay_figure $name $clock $clock_edge $output_edge $side $item nominal]}]
+    }
+    error "$output has no clock-to-output arc to take the load's share from"
+}
+
+proc through_figure {output port output_edge data_edge side item point} {
+    lassign [dict get $::through [list $output $port $side] $output_edge $data_edge $point] arrival slew
+    if {$item eq "slew"} { return $slew }
+    return [expr {$arrival - [lindex [driver_of $port $point $data_edge] 0]}]
+}
+
 proc through_groups {output side} {
     set lines {}
     dict for {key edges} $::through {
@@ -602,16 +622,30 @@ proc through_groups {output side} {
         lappend lines "      timing () {" "        related_pin : \"$port\";" "        timing_type : combinational;" \
             "        timing_sense : non_unate;"
         dict for {output_edge inputs} $edges {
-            set delays {}
-            set slews {}
-            dict for {data_edge figures} $inputs {
-                lassign $figures arrival slew
-                lappend delays [expr {$arrival - [lindex [driver_of $port nominal $data_edge] 0]}]
-                lappend slews $slew
+            set worst ""
+            dict for {data_edge -} $inputs {
+                set delay [through_figure $name $port $output_edge $data_edge $through_side delay nominal]
+                if {$worst eq "" || ($through_side eq "max" ? $delay > $worst_delay : $delay < $worst_delay)} {
+                    lassign [list $data_edge $delay] worst worst_delay
+                }
             }
-            set pick [expr {$through_side eq "max" ? "max" : "min"}]
-            lappend lines "        cell_$output_edge (scalar) { values (\"[format %.5f [tcl::mathfunc::$pick {*}$delays]]\"); }" \
-                "        ${output_edge}_transition (scalar) { values (\"[format %.5f [tcl::mathfunc::$pick {*}$slews]]\"); }"
+            set slew_points [slew_points $port $worst $::data_points]
+            foreach item {delay slew} group [list cell_$output_edge ${output_edge}_transition] {
+                set nominal [through_figure $name $port $output_edge $worst $through_side $item nominal]
+                set rows {}
+                foreach first $slew_points {
+                    set slew_share [expr {[through_figure $name $port $output_edge $worst $through_side $item $first] - $nominal \
+                                          - [load_share $name $output_edge $through_side $item $first]}]
+                    set row [lmap second $::load_points {
+                        format %.5f [expr {$nominal + $slew_share + [load_share $name $output_edge $through_side $item $second]}]
+                    }]
+                    lappend rows "\"[join $row {, }]\""
+                }
+                lappend lines "        $group (delay_template) {" \
+                    "          index_1 (\"[slew_index $port $worst $slew_points]\");" \
+                    "          index_2 (\"$::load_index\");" \
+                    "          values ([join $rows {, }]);" "        }"
+            }
         }
         lappend lines "      }"
     }
@@ -653,10 +687,10 @@ foreach side {max min} {
         {*}$thresholds \
         "  voltage_map (VDD, $kit(nom_voltage));" "  voltage_map (VSS, 0);" \
         "  lu_table_template (check_template) {" "    variable_1 : related_pin_transition;" \
-        "    variable_2 : constrained_pin_transition;" "    index_1 (\"1, 2, 3, 4\");" "    index_2 (\"1, 2, 3, 4, 5\");" "  }" \
+        "    variable_2 : constrained_pin_transition;" "    index_1 (\"1, 2, 3, 4, 5\");" "    index_2 (\"1, 2, 3, 4, 5\");" "  }" \
         "  lu_table_template (delay_template) {" "    variable_1 : input_net_transition;" \
-        "    variable_2 : total_output_net_capacitance;" "    index_1 (\"1, 2, 3, 4\");" "    index_2 (\"1, 2, 3, 4, 5\");" "  }" \
-        "  lu_table_template (insertion_template) {" "    variable_1 : input_net_transition;" "    index_1 (\"1, 2, 3, 4\");" "  }"]
+        "    variable_2 : total_output_net_capacitance;" "    index_1 (\"1, 2, 3, 4, 5\");" "    index_2 (\"1, 2, 3, 4, 5\");" "  }" \
+        "  lu_table_template (insertion_template) {" "    variable_1 : input_net_transition;" "    index_1 (\"1, 2, 3, 4, 5\");" "  }"]
     dict for {base bits} $buses {
         set width [llength $bits]
         lappend lines "  type (${base}_bus) {" "    base_type : array;" "    data_type : bit;" "    bit_width : $width;" \

@@ -149,6 +149,10 @@ proc finish {} {
 # Files
 # ------------------------------------------------------------------------------
 
+# Points of scripts/read_timing.tcl, each timed at the block and at the chip
+set read_points {nominal weak between}
+proc point_suffix {point} { expr {$point eq "nominal" ? "" : "_$point"} }
+
 set files [list $views/$design.gds $lef $views/$design.v \
                 $views/${design}_slow.spef $views/${design}_fast.spef \
                 $views/${design}_func.sdc $views/${design}_shift.sdc \
@@ -157,8 +161,10 @@ foreach model $model_names { lappend files $models/$model.lib }
 foreach corner {slow fast} {
     lappend files $views/${design}_power_$corner.txt $signoff_results/parasitics/$signoff_corner($corner).spef
     foreach mode {func shift} {
-        lappend files $signoff_results/timing/$mode/$signoff_corner($corner)/sta.tsv \
-                      $results/block_${mode}_$corner.tsv $results/chip_${mode}_$corner.tsv
+        lappend files $signoff_results/timing/$mode/$signoff_corner($corner)/sta.tsv
+        foreach point $read_points {
+            lappend files $results/block_${mode}_$corner[point_suffix $point].tsv $results/chip_${mode}_$corner[point_suffix $point].tsv
+        }
     }
 }
 note "Files"
@@ -523,6 +529,9 @@ proc read_results {path} {
         switch [lindex $fields 0] {
             slack   { dict set found slack [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
             signoff { dict set found signoff [lrange $fields 1 2] }
+            reference { dict set found reference [lindex $fields 1] [lrange $fields 2 3] }
+            pin_slew { dict set found pin_slew [lindex $fields 1] [lrange $fields 2 3] }
+            output_load { dict set found output_load [lindex $fields 1] }
             power   { dict set found power [lrange $fields 1 2] }
             default { fail "unread line in $path: $line" }
         }
@@ -548,75 +557,114 @@ proc band_of {difference} {
 
 note ""
 note "Models against sign-off (slack in ns, difference = model - sign-off)"
+note "  points: nominal (sg13g2_buf_4, 20 fF), weak (sg13g2_buf_1, 100 fF),"
+note "  between (clocks sg13g2_buf_8 with 100 fF of wire, data sg13g2_buf_4 with 5 fF, 35 fF)"
 set explained {}
+set summary {}
 foreach mode {func shift} {
     foreach corner {slow fast} {
-        set block [read_results $results/block_${mode}_$corner.tsv]
-        set chip  [read_results $results/chip_${mode}_$corner.tsv]
-        if {![dict exists $block signoff]} {
-            fail "$mode $corner: the block's timing gives no comparison with sign-off"
-        } else {
-            lassign [dict get $block signoff] count worst
-            note "  $mode $corner: block timing equals sign-off's report within $worst ns at $count port checks"
-            if {$count == 0 || $worst > 0.0005} { fail "$mode $corner: the block's timing differs from sign-off's by $worst ns" }
-        }
-        set rows {}
-        set counts {}
-        set untimed 0
-        foreach port [lsort -dictionary [dict keys $lef_pins]] {
-            if {$port in {clk aclk}} continue
-            set direction [dict get $lef_pins $port]
-            foreach check {setup hold} {
-                if {![dict exists $block slack $port $check]} {
-                    fail "$mode $corner: no block slack at $port for $check"
-                    continue
+        foreach point $read_points {
+            set block [read_results $results/block_${mode}_$corner[point_suffix $point].tsv]
+            set chip  [read_results $results/chip_${mode}_$corner[point_suffix $point].tsv]
+            set place "$mode $corner at $point"
+            if {$point eq "nominal"} {
+                if {![dict exists $block signoff]} {
+                    fail "$place: the block's timing gives no comparison with sign-off"
+                } else {
+                    lassign [dict get $block signoff] count worst
+                    note "  $place: block timing equals sign-off's report within $worst ns at $count port checks"
+                    if {$count == 0 || $worst > 0.0005} { fail "$place: the block's timing differs from sign-off's by $worst ns" }
                 }
-                if {![dict exists $chip slack $port $check]} {
-                    fail "$mode $corner: $port has no model slack for $check"
-                    continue
+
+                # The block's budgets count from the arrival that sign-off reports.
+                set handle [open $signoff_results/timing/$mode/$signoff_corner($corner)/sta.tsv]
+                set signoff_reference {}
+                while {[gets $handle line] >= 0} {
+                    set fields [split $line \t]
+                    if {[lindex $fields 0] eq "reference"} { dict set signoff_reference [lindex $fields 1] [lrange $fields 2 3] }
                 }
-                set reference [dict get $block slack $port $check]
-                set model [dict get $chip slack $port $check]
-                if {$reference eq "none" && $model eq "none"} {
-                    incr untimed
-                    continue
+                close $handle
+                foreach clock {clk aclk} {
+                    if {![dict exists $block reference $clock] || ![dict exists $signoff_reference $clock]} {
+                        fail "$place: no reference arrival of $clock at the block or in sign-off's report"
+                        continue
+                    }
+                    lassign [dict get $block reference $clock] pin arrival
+                    lassign [dict get $signoff_reference $clock] signoff_pin signoff_arrival
+                    if {$pin ne $signoff_pin || abs($arrival - $signoff_arrival) > 0.0005} {
+                        fail "$place: $clock reference $pin at $arrival ns, sign-off's $signoff_pin at $signoff_arrival ns"
+                    }
                 }
-                if {$reference eq "none" || $model eq "none"} {
-                    fail "$mode $corner: $port $check is timed only [expr {$model eq "none" ? "at the block" : "with the model"}]"
-                    continue
-                }
-                set difference [expr {$model - $reference}]
-                set arc "$direction $check"
-                dict incr counts [list $arc [band_of $difference]]
-                lappend rows [list $arc $port $reference $model $difference]
-                if {$difference > $optimism_limit} {
-                    fail "$mode $corner $port $check: the model is [format %.1f [expr {$difference * 1e3}]] ps optimistic"
-                } elseif {$difference < -$pessimism_limit} {
-                    fail "$mode $corner $port $check: the model is [format %.1f [expr {-$difference * 1e3}]] ps pessimistic"
-                } elseif {$difference < -$explained_limit} {
-                    lappend explained [list $mode $corner $port $check $difference]
+            } else {
+                foreach clock {clk aclk} {
+                    if {![dict exists $block reference $clock]} {
+                        fail "$place: no reference arrival of $clock at the block"
+                        continue
+                    }
+                    lassign [dict get $block reference $clock] pin arrival
+                    note [format "  %s: %s budgets count from %s at %.4f ns" $place $clock $pin $arrival]
                 }
             }
-        }
-        note "  $mode $corner: $untimed port checks untimed at the block and in the model"
-        note [format "    %-14s %-18s %9s %9s %9s" arc port sign-off model difference]
-        foreach arc {"input setup" "input hold" "output setup" "output hold"} {
-            set arc_rows [lsearch -all -inline -index 0 $rows $arc]
-            set shown [lrange [lsort -real -decreasing -index 4 $arc_rows] 0 1]
-            lappend shown {*}[lrange [lsort -real -increasing -index 4 $arc_rows] 0 1]
-            foreach row [lsort -unique $shown] {
-                lassign $row - port reference model difference
-                note [format "    %-14s %-18s %9.4f %9.4f %9.4f" $arc $port $reference $model $difference]
+            set rows {}
+            set counts {}
+            set untimed 0
+            foreach port [lsort -dictionary [dict keys $lef_pins]] {
+                if {$port in {clk aclk}} continue
+                set direction [dict get $lef_pins $port]
+                foreach check {setup hold} {
+                    if {![dict exists $block slack $port $check]} {
+                        fail "$place: no block slack at $port for $check"
+                        continue
+                    }
+                    if {![dict exists $chip slack $port $check]} {
+                        fail "$place: $port has no model slack for $check"
+                        continue
+                    }
+                    set reference [dict get $block slack $port $check]
+                    set model [dict get $chip slack $port $check]
+                    if {$reference eq "none" && $model eq "none"} {
+                        incr untimed
+                        continue
+                    }
+                    if {$reference eq "none" || $model eq "none"} {
+                        fail "$place: $port $check is timed only [expr {$model eq "none" ? "at the block" : "with the model"}]"
+                        continue
+                    }
+                    set difference [expr {$model - $reference}]
+                    set arc "$direction $check"
+                    dict incr counts [list $arc [band_of $difference]]
+                    dict incr summary [list $mode $corner $point [band_of $difference]]
+                    lappend rows [list $arc $port $reference $model $difference]
+                    if {$difference > $optimism_limit} {
+                        fail "$place: $port $check, the model is [format %.1f [expr {$difference * 1e3}]] ps optimistic"
+                    } elseif {$difference < -$pessimism_limit} {
+                        fail "$place: $port $check, the model is [format %.1f [expr {-$difference * 1e3}]] ps pessimistic"
+                    } elseif {$difference < -$explained_limit} {
+                        lappend explained [list $mode $corner $point $port $check $difference]
+                    }
+                }
             }
-            set line [format "    %-14s %4d ports:" $arc [llength $arc_rows]]
-            foreach {band -} $bands {
-                set count [expr {[dict exists $counts [list $arc $band]] ? [dict get $counts [list $arc $band]] : 0}]
-                append line " $count $band,"
+            note "  $place: $untimed port checks untimed at the block and in the model"
+            note [format "    %-14s %-18s %9s %9s %9s" arc port block model difference]
+            foreach arc {"input setup" "input hold" "output setup" "output hold"} {
+                set arc_rows [lsearch -all -inline -index 0 $rows $arc]
+                set shown [lrange [lsort -real -decreasing -index 4 $arc_rows] 0 1]
+                lappend shown {*}[lrange [lsort -real -increasing -index 4 $arc_rows] 0 1]
+                foreach row [lsort -unique $shown] {
+                    lassign $row - port reference model difference
+                    note [format "    %-14s %-18s %9.4f %9.4f %9.4f" $arc $port $reference $model $difference]
+                }
+                set line [format "    %-14s %4d ports:" $arc [llength $arc_rows]]
+                foreach {band -} $bands {
+                    set count [expr {[dict exists $counts [list $arc $band]] ? [dict get $counts [list $arc $band]] : 0}]
+                    append line " $count $band,"
+                }
+                note [string trimright $line ,]
             }
-            note [string trimright $line ,]
         }
 
         # Power of the model at the chip against the block's own figures
+        set chip [read_results $results/chip_${mode}_$corner.tsv]
         set figures [read_power $views/${design}_power_$corner.txt]
         if {![dict exists $chip power]} {
             fail "$mode $corner power: the chip gives no power of the model"
@@ -637,8 +685,104 @@ foreach mode {func shift} {
 }
 note "  pessimism over [format %.0f [expr {$explained_limit * 1e3}]] ps: [llength $explained] port checks"
 foreach row $explained {
-    lassign $row mode corner port check difference
-    note [format "    %-6s %-5s %-18s %-6s %9.4f" $mode $corner $port $check $difference]
+    lassign $row mode corner point port check difference
+    note [format "    %-6s %-5s %-8s %-18s %-6s %9.4f" $mode $corner $point $port $check $difference]
+}
+
+note ""
+note "Port checks by band (model - block)"
+note [format "  %-6s %-5s %-8s %12s %12s %12s %12s %12s" mode corner point "opt. >10" "within 10" "pess. 10-50" "pess. 50-100" "pess. >100"]
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        foreach point $read_points {
+            set line [format "  %-6s %-5s %-8s" $mode $corner $point]
+            foreach {band -} $bands {
+                set key [list $mode $corner $point $band]
+                append line [format " %12d" [expr {[dict exists $summary $key] ? [dict get $summary $key] : 0}]]
+            }
+            note $line
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Points against the models' indices
+# ------------------------------------------------------------------------------
+
+# Where each point falls in the tables: the slew at a clock pin against the
+# index of its insertion table, the slew at a data pin against the data
+# index of its first check table for that edge, and the output load against
+# the load index. A value within 0.5 ps of an index is on the grid.
+proc table_indices {path} {
+    set handle [open $path]
+    set found {}
+    lassign {} pin kind group template
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*pin \("([^"]+)"\) \{$} $line -> pin]} {
+            lassign {} kind group template
+            continue
+        }
+        if {$pin eq ""} continue
+        if {[regexp {^\s*timing_type : (\w+);$} $line -> kind]} continue
+        if {[regexp {^\s*(\w+) \((\w+)_template\) \{$} $line -> group template]} continue
+        if {![regexp {^\s*index_(1|2) \("([^"]+)"\);$} $line -> axis values]} continue
+        set values [split [string map {" " ""} $values] ,]
+        if {$kind eq "max_clock_tree_path" && $axis == 1} {
+            dict set found $pin rise $values
+            dict set found $pin fall $values
+        } elseif {$template eq "check" && $axis == 2 && $group in {rise_constraint fall_constraint}} {
+            set edge [lindex [split $group _] 0]
+            if {![dict exists $found $pin $edge]} { dict set found $pin $edge $values }
+        } elseif {$template eq "delay" && $axis == 2 && [string match cell_* $group]} {
+            dict set found $pin load $values
+        }
+    }
+    close $handle
+    return $found
+}
+proc places {counts} {
+    join [lmap place {between on outside} { format "%d %s" [expr {[dict exists $counts $place] ? [dict get $counts $place] : 0}] $place }] ", "
+}
+proc grid_place {value index} {
+    foreach entry $index { if {abs($value - $entry) < 0.0005} { return on } }
+    set sorted [lsort -real $index]
+    if {$value < [lindex $sorted 0] || $value > [lindex $sorted end]} { return outside }
+    return between
+}
+
+note ""
+note "Read-back points against the models' indices (input pin edges and outputs)"
+note [format "  %-6s %-5s %-8s %-22s %-22s %s" mode corner point "clock pins" "data pin edges" "outputs"]
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_shift_$corner"}]
+        set indices [table_indices $models/$library.lib]
+        foreach point {weak between} {
+            set chip [read_results $results/chip_${mode}_${corner}_$point.tsv]
+            if {![dict exists $chip pin_slew] || ![dict exists $chip output_load]} {
+                fail "$mode $corner at $point: the chip gives no slew at the model pins"
+                continue
+            }
+            set clock_places {}
+            set data_places {}
+            dict for {port slews} [dict get $chip pin_slew] {
+                if {![dict exists $indices $port]} continue
+                foreach edge {rise fall} slew $slews {
+                    if {![dict exists $indices $port $edge]} continue
+                    set place [grid_place $slew [dict get $indices $port $edge]]
+                    if {$port in {clk aclk}} { dict incr clock_places $place } else { dict incr data_places $place }
+                }
+            }
+            set load_places {}
+            dict for {port entries} $indices {
+                if {[dict exists $entries load]} { dict incr load_places [grid_place [dict get $chip output_load] [dict get $entries load]] }
+            }
+            if {![dict size $clock_places] || ![dict size $data_places] || ![dict size $load_places]} {
+                fail "$mode $corner at $point: no table index found in $library.lib"
+            }
+            note [format "  %-6s %-5s %-8s %-22s %-22s %s" $mode $corner $point [places $clock_places] [places $data_places] [places $load_places]]
+        }
+    }
 }
 
 note ""
