@@ -176,8 +176,9 @@ $(STAMPS)/extract.sha: $(FINAL_ODB) flow/setup.tcl flow/extract.tcl FORCE
 $(STAMPS)/views.sha: $(FINAL_ODB) flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 
-$(STAMPS)/models.sha: $(FINAL_ODB) flow/setup.tcl flow/power_model.tcl flow/timing_model.tcl \
-        constraints/func.sdc constraints/shift.sdc FORCE
+$(STAMPS)/models.sha: $(FINAL_ODB) $(BUILD_ROOT)/place/scan_chains.rpt flow/setup.tcl flow/power_model.tcl \
+        flow/timing_model.tcl constraints/func.sdc constraints/shift.sdc scripts/scan_shift.sh scripts/scan_netlist.tcl \
+        tests/scan_shift_tb.sv tests/scan_shift_cells.v FORCE
 	$(stamp)
 
 # The block is extracted as at sign-off, in a session of its own because
@@ -203,9 +204,11 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha $(VIEWS)/$(DESIGN)_slow.spef
 	    || (tail -20 $(@D)/views_shift.log; exit 1)
 
 # The Liberty models of each mode and corner. Power comes first, from the
-# workload activity in sign-off's results. Each characterization point is
-# then timed in a session of its own with one corner loaded, MODEL_JOBS at
-# a time, and each pair of libraries is written from its points.
+# workload activity in sign-off's results for the func models and from a
+# scan shift simulation of the layout for the shift models. Each
+# characterization point is then timed in a session of its own with one
+# corner loaded, MODEL_JOBS at a time, and each pair of libraries is written
+# from its points.
 MODEL_POINTS  := nominal clock16 clock8 clock2 data16 data8 data2 data1
 MODEL_JOBS    ?= 4
 MODEL_THREADS ?= 2
@@ -215,10 +218,13 @@ MODEL_FILES    = $(foreach model,$(MODELS),$(1)/$(DESIGN)_$(model).lib $(1)/$(DE
 # $(call write_models,BUILD_FOLDER,SIGNOFF_RESULTS)
 define write_models
 	@mkdir -p $(1)/views/measure
-	@for corner in slow fast typ; do \
-	    BUILD_ROOT=$(1) VIEW_CORNER=$$corner SIGNOFF_RESULTS=$(2) $(OPENROAD) flow/power_model.tcl \
-	        > $(1)/views/power_$$corner.log 2>&1 || { tail -20 $(1)/views/power_$$corner.log; exit 1; }; \
-	done
+	scripts/scan_shift.sh -o $(1)/views/scan_shift -r $(1)/place/scan_chains.rpt -a $(1)/views/scan_shift/activity.vcd \
+	    $(1)/final/final.odb > $(1)/views/scan_shift.log 2>&1 || { tail -20 $(1)/views/scan_shift.log; exit 1; }
+	@for mode in func shift; do for corner in slow fast typ; do \
+	    log=$(1)/views/power_$$corner.log; [ $$mode = func ] || log=$(1)/views/power_shift_$$corner.log; \
+	    BUILD_ROOT=$(1) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ACTIVITY=$(1)/views/scan_shift/activity.vcd \
+	        SIGNOFF_RESULTS=$(2) $(OPENROAD) flow/power_model.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done
 	@for mode in func shift; do for corner in slow fast; do for point in $(MODEL_POINTS); do \
 	    echo $$mode $$corner $$point; \
 	done; done; done | xargs -P $(MODEL_JOBS) -n 3 sh -c 'BUILD_ROOT=$(1) THREADS=$(MODEL_THREADS) VIEW_STEP=measure \
@@ -289,7 +295,7 @@ define read_damaged
 	    echo "read_views failed the $(1) case for more than its damage"; exit 1; fi
 endef
 
-.PHONY: read-views-derate-broken read-views-power-broken read-views-scan-broken
+.PHONY: read-views-derate-broken read-views-power-broken read-views-shift-power-broken read-views-scan-broken
 
 # The read-back must reject a functional slow model written without the
 # derates in its checks.
@@ -311,6 +317,17 @@ read-views-power-broken: read-views
 	    if cmp -s $(VIEWS)/$$file $(READ_BACK)/power/$$file; then echo "no power data found in $$file"; exit 1; fi; \
 	done
 	$(call read_damaged,power,func,slow,^FAIL func slow power)
+
+# The read-back must reject a shift slow model without the internal power of
+# its clock pins.
+read-views-shift-power-broken: read-views
+	@rm -rf $(READ_BACK)/shift_power
+	@mkdir -p $(READ_BACK)/shift_power
+	@for file in $(DESIGN)_shift_slow.lib $(DESIGN)_shift_slow_min.lib; do \
+	    sed '/internal_power () {/,/^      }$$/d' $(VIEWS)/$$file > $(READ_BACK)/shift_power/$$file; \
+	    if cmp -s $(VIEWS)/$$file $(READ_BACK)/shift_power/$$file; then echo "no internal power found in $$file"; exit 1; fi; \
+	done
+	$(call read_damaged,shift_power,shift,slow,^FAIL shift slow power)
 
 # The read-back must reject a shift slow model without the pin scan_in[3].
 read-views-scan-broken: read-views

@@ -6,6 +6,8 @@ source flow/setup.tcl
 
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 if {$corner ni {slow fast typ}} { error "VIEW_CORNER must be slow, fast or typ, not '$corner'" }
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ni {func shift}} { error "VIEW_MODE must be func or shift, not '$mode'" }
 set output  [file normalize [expr {[info exists ::env(VIEW_OUTPUT)] ? $::env(VIEW_OUTPUT) : "$build_root/views"}]]
 set results [file normalize [expr {[info exists ::env(SIGNOFF_RESULTS)] ? $::env(SIGNOFF_RESULTS) : "build/signoff/$design"}]]
 file mkdir $output
@@ -26,13 +28,23 @@ regexp {sg13g2_stdcell_(\S+)\.lib$} [file tail $cell_lib($corner)] -> library_co
 # Input files
 set database      $build_root/final/final.odb
 set parasitics    $results/parasitics/$library_corner.spef
-set activity_file $results/activity/activity.tcl
 set port_sdc      $results/power/ports.sdc
+if {$mode eq "func"} {
+    set activity_file $results/activity/activity.tcl
+    set mode_sdc      $func_sdc
+    set figures_name  ${design}_power_$corner.txt
+} else {
+    set activity_file [file normalize [expr {[info exists ::env(VIEW_ACTIVITY)] ? $::env(VIEW_ACTIVITY) : "$build_root/views/scan_shift/activity.vcd"}]]
+    set mode_sdc      $shift_sdc
+    set figures_name  ${design}_power_shift_$corner.txt
+}
 
-# Sign-off measures its own power figure at the typical corner.
-set inputs [concat $libs($corner) [list $database $parasitics $activity_file $port_sdc $func_sdc]]
+# Sign-off measures its own power figure at the typical corner, on the
+# workload only.
+set inputs [concat $libs($corner) [list $database $parasitics $activity_file $port_sdc $mode_sdc]]
 set signoff_table $results/power/instances.tsv
-if {$corner eq "typ"} { lappend inputs $signoff_table }
+set compare_signoff [expr {$corner eq "typ" && $mode eq "func"}]
+if {$compare_signoff} { lappend inputs $signoff_table }
 
 set missing {}
 foreach path $inputs {
@@ -87,9 +99,19 @@ sta::set_path_divider /
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $port_sdc
 
-namespace eval ::so {}
-source $activity_file
-if {![array exists ::so::activity] || ![array size ::so::activity]} { error "$activity_file sets no activity" }
+if {$mode eq "func"} {
+    namespace eval ::so {}
+    source $activity_file
+    if {![array exists ::so::activity] || ![array size ::so::activity]} { error "$activity_file sets no activity" }
+    set sources {user}
+} else {
+    # read_vcd will not run without a clock, although its period plays no
+    # part in the rates read. The clock is removed before power is measured.
+    create_clock -name dump -period 40.0 [get_ports clk]
+    read_vcd -scope scan_shift_tb/dut $activity_file
+    delete_clock [get_clocks dump]
+    set sources {vcd}
+}
 
 # Annotated pins
 set pins      0
@@ -97,7 +119,7 @@ set annotated 0
 foreach pin [get_pins -hierarchical *] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [[$pin instance] liberty_cell] eq "NULL"} continue
     incr pins
-    if {[lindex [get_property $pin activity] 2] eq "user"} { incr annotated }
+    if {[lindex [get_property $pin activity] 2] in $sources} { incr annotated }
 }
 set annotated_pct [expr {100.0 * $annotated / max($pins, 1)}]
 puts [format "activity: %d of %d pins annotated (%.2f%%)" $annotated $pins $annotated_pct]
@@ -135,7 +157,7 @@ set total(all) [expr {$total(internal) + $total(switching) + $total(leakage)}]
 
 # Read only now, because the clocks would change the activity measured above.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $mode_sdc
 
 # Clock frequencies
 foreach clock {clk aclk} {
@@ -203,7 +225,7 @@ if {abs($split - $total(all)) > 1e-9} {
 }
 
 # Sign-off's own total
-if {$corner eq "typ"} {
+if {$compare_signoff} {
     set handle [open $signoff_table]
     gets $handle
     set signoff_total 0.0
@@ -225,8 +247,12 @@ if {$corner eq "typ"} {
 # Figures
 # ------------------------------------------------------------------------------
 
-set figures [open $output/${design}_power_$corner.txt w]
-puts $figures "# $design at $library_corner on sign-off's workload activity, in W"
+set figures [open $output/$figures_name w]
+if {$mode eq "func"} {
+    puts $figures "# $design at $library_corner on sign-off's workload activity, in W"
+} else {
+    puts $figures "# $design at $library_corner on the scan shift activity of the routed netlist, in W"
+}
 puts $figures "# Estimates: sram_leakage (one cell_leakage_power per SRAM view, for every state),"
 puts $figures "# mixed_dynamic and unclocked_dynamic (counted with clk)"
 foreach {key value} [list \

@@ -471,24 +471,31 @@ proc timing_type {role side clock_edge} {
 # Power
 # ------------------------------------------------------------------------------
 
-# Leakage of the whole block, and the workload's dynamic power of each clock
-# domain as energy on its clock pin, half on each edge. The workload is a
-# functional one, so the shift models carry the leakage only.
-set power_file [file normalize [expr {[info exists ::env(VIEW_POWER)] ? $::env(VIEW_POWER) : $output}]]/${design}_power_$corner.txt
-if {![file exists $power_file]} { error "no power figures $power_file" }
-set handle [open $power_file]
-foreach line [split [string trim [read $handle]] \n] {
-    if {[regexp {^\s*#} $line]} continue
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "unread line in $power_file: $line" }
-    dict set power [lindex $line 0] [lindex $line 1]
+# Leakage of the whole block from the workload, and the dynamic power of
+# each clock domain as energy on its clock pin, half on each edge. The
+# dynamic power comes from the workload in the func models and from the
+# scan shift activity in the shift models.
+set power_folder [file normalize [expr {[info exists ::env(VIEW_POWER)] ? $::env(VIEW_POWER) : $output}]]
+set power_files [list func $power_folder/${design}_power_$corner.txt]
+if {$mode eq "shift"} { lappend power_files shift $power_folder/${design}_power_shift_$corner.txt }
+foreach {kind power_file} $power_files {
+    if {![file exists $power_file]} { error "no power figures $power_file" }
+    set handle [open $power_file]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {[regexp {^\s*#} $line]} continue
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "unread line in $power_file: $line" }
+        dict set power $kind [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    foreach key {leakage clk_dynamic aclk_dynamic clk_frequency_hz aclk_frequency_hz} {
+        if {![dict exists $power $kind $key]} { error "$power_file gives no $key" }
+    }
 }
-close $handle
-foreach key {leakage clk_dynamic aclk_dynamic clk_frequency_hz aclk_frequency_hz} {
-    if {![dict exists $power $key]} { error "$power_file gives no $key" }
-}
-set leakage_nw [format %.3f [expr {[dict get $power leakage] * 1e9}]]
+set leakage_nw [format %.3f [expr {[dict get $power func leakage] * 1e9}]]
 foreach clock {clk aclk} {
-    set energy_pj($clock) [format %.6f [expr {[dict get $power ${clock}_dynamic] / [dict get $power ${clock}_frequency_hz] / 2 * 1e12}]]
+    set dynamic   [dict get $power $mode ${clock}_dynamic]
+    set frequency [dict get $power $mode ${clock}_frequency_hz]
+    set energy_pj($clock) [format %.6f [expr {$dynamic / $frequency / 2 * 1e12}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -582,11 +589,9 @@ proc clock_groups {pin} {
             "          index_1 (\"[slew_index $pin rise $clock_points]\");" \
             "          values (\"[join $values {, }]\");" "        }" "      }"
     }
-    if {$::mode eq "func"} {
-        lappend lines "      internal_power () {" \
-            "        rise_power (scalar) { values (\"$::energy_pj($clock)\"); }" \
-            "        fall_power (scalar) { values (\"$::energy_pj($clock)\"); }" "      }"
-    }
+    lappend lines "      internal_power () {" \
+        "        rise_power (scalar) { values (\"$::energy_pj($clock)\"); }" \
+        "        fall_power (scalar) { values (\"$::energy_pj($clock)\"); }" "      }"
     return $lines
 }
 

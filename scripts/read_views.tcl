@@ -154,8 +154,11 @@ set files [list $views/$design.gds $lef $views/$design.v \
                 $views/${design}_func.sdc $views/${design}_shift.sdc \
                 $results/netlist.txt $results/netlist.log]
 foreach model $model_names { lappend files $models/$model.lib }
+foreach corner {slow fast typ} {
+    lappend files $views/${design}_power_$corner.txt $views/${design}_power_shift_$corner.txt
+}
 foreach corner {slow fast} {
-    lappend files $views/${design}_power_$corner.txt $signoff_results/parasitics/$signoff_corner($corner).spef
+    lappend files $signoff_results/parasitics/$signoff_corner($corner).spef
     foreach mode {func shift} {
         lappend files $signoff_results/timing/$mode/$signoff_corner($corner)/sta.tsv \
                       $results/block_${mode}_$corner.tsv $results/chip_${mode}_$corner.tsv
@@ -616,20 +619,20 @@ foreach mode {func shift} {
             note [string trimright $line ,]
         }
 
-        # Power of the model at the chip against the block's own figures
+        # Power of the model at the chip against the block's own figures. The
+        # shift models carry the workload's leakage beside the shift activity.
         set figures [read_power $views/${design}_power_$corner.txt]
+        set mode_figures [read_power $views/[expr {$mode eq "func" ? "${design}_power_$corner.txt" : "${design}_power_shift_$corner.txt"}]]
         if {![dict exists $chip power]} {
             fail "$mode $corner power: the chip gives no power of the model"
             continue
         }
         lassign [dict get $chip power] total leakage
-        set block_total [expr {[dict get $figures total] * 1e3}]
+        set block_total [expr {[dict get $mode_figures total] * 1e3}]
         set block_leakage [expr {[dict get $figures leakage] * 1e3}]
-        if {$mode eq "func"} {
-            set error [expr {abs($total - $block_total) / $block_total}]
-            lappend power_rows [format "  %-6s %-5s total   %10.4f mW  block %10.4f mW  %6.2f%%" $mode $corner $total $block_total [expr {$error * 100}]]
-            if {$error > $power_limit} { fail "$mode $corner power: the model gives $total mW, the block $block_total mW" }
-        }
+        set error [expr {abs($total - $block_total) / $block_total}]
+        lappend power_rows [format "  %-6s %-5s total   %10.4f mW  block %10.4f mW  %6.2f%%" $mode $corner $total $block_total [expr {$error * 100}]]
+        if {$error > $power_limit} { fail "$mode $corner power: the model gives $total mW, the block $block_total mW" }
         set error [expr {abs($leakage - $block_leakage) / $block_leakage}]
         lappend power_rows [format "  %-6s %-5s leakage %10.6f mW  block %10.6f mW  %6.2f%%" $mode $corner $leakage $block_leakage [expr {$error * 100}]]
         if {$error > $leakage_limit} { fail "$mode $corner power: the model's leakage is $leakage mW, the block's $block_leakage mW" }
@@ -644,6 +647,23 @@ foreach row $explained {
 note ""
 note "Power at the chip, clocks at the specification's frequencies"
 foreach row $power_rows { note $row }
+
+# Block figures at the typical corner
+note ""
+note "Power of the block at typ, in mW"
+note [format "  %-6s %10s %10s %10s %10s %8s" mode total clk aclk leakage "clk MHz"]
+foreach mode {func shift} name [list ${design}_power_typ.txt ${design}_power_shift_typ.txt] {
+    set figures [read_power $views/$name]
+    set values {}
+    foreach key {total clk_dynamic aclk_dynamic leakage clk_frequency_hz} scale {1e3 1e3 1e3 1e3 1e-6} {
+        if {![dict exists $figures $key]} {
+            fail "$views/$name gives no $key"
+            dict set figures $key 0.0
+        }
+        lappend values [expr {[dict get $figures $key] * $scale}]
+    }
+    note [format "  %-6s %10.4f %10.4f %10.4f %10.6f %8.2f" $mode {*}$values]
+}
 
 # ------------------------------------------------------------------------------
 # Parasitics

@@ -6,19 +6,22 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: scripts/scan_shift.sh [-o OUTPUT_DIR] [-r CHAIN_REPORT] [-n NETLIST] DATABASE" >&2
+    echo "usage: scripts/scan_shift.sh [-o OUTPUT_DIR] [-r CHAIN_REPORT] [-n NETLIST] [-a VCD] DATABASE" >&2
     echo "  -n simulates NETLIST in place of the one written from DATABASE" >&2
+    echo "  -a also writes the shift activity of the dut to VCD" >&2
     exit 2
 }
 
 output=build/scan_shift
 report=""
 netlist=""
-while getopts "o:r:n:h" option; do
+activity=""
+while getopts "o:r:n:a:h" option; do
     case $option in
         o) output=$OPTARG ;;
         r) report=$OPTARG ;;
         n) netlist=$OPTARG ;;
+        a) activity=$OPTARG ;;
         *) usage ;;
     esac
 done
@@ -82,12 +85,41 @@ if [[ $status != 0 || ! -s $output/scan_shift.vvp ]]; then
 fi
 
 mapfile -t lengths < "$output/lengths.txt"
+rm -f "$output/simulation.vcd"
+[[ -z $activity ]] || lengths+=("+activity=$output/simulation.vcd")
 vvp -n "$output/scan_shift.vvp" "${lengths[@]}" > "$output/simulation.log" 2>&1 || true
 grep -v "\$finish called" "$output/simulation.log" || true
 echo "log $output/simulation.log"
 
-if grep -q "^scan_shift: PASS" "$output/simulation.log"; then
-    exit 0
+if ! grep -q "^scan_shift: PASS" "$output/simulation.log"; then
+    echo "scan_shift: FAILED, a chain does not shift its scan_in to its scan_out"
+    exit 1
 fi
-echo "scan_shift: FAILED, a chain does not shift its scan_in to its scan_out"
-exit 1
+[[ -n $activity ]] || exit 0
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+# The flops carry their chain names in the simulation, so their scopes get
+# the database names back from the map before the timer reads the dump.
+if [[ ! -s $output/simulation.vcd ]]; then
+    echo "scan_shift: error: the simulation wrote no $output/simulation.vcd"
+    exit 2
+fi
+mkdir -p "$(dirname "$activity")"
+status=0
+awk 'FNR == NR { gsub(/\\/, "", $2); names[$1] = $2; flops++; next }
+     !body {
+         if ($1 == "$enddefinitions") body = 1
+         else if ($1 == "$scope" && ($3 in names)) { $3 = names[$3]; renamed++ }
+     }
+     { print }
+     END { if (renamed != flops) { print renamed + 0 " of " flops " flops renamed" > "/dev/stderr"; exit 1 } }' \
+    "$output/names.map" "$output/simulation.vcd" > "$activity" || status=$?
+if [[ $status != 0 ]]; then
+    echo "scan_shift: error: the flop scopes of $output/simulation.vcd do not match $output/names.map"
+    exit 2
+fi
+rm -f "$output/simulation.vcd"
+echo "scan_shift: activity $activity"

@@ -115,12 +115,16 @@ module scan_shift_tb;
     // sent[k] is applied before rising edge k. After edge k the last flop of
     // a chain of length L holds sent[k - L + 1], and scan_out is read at the
     // falling edge that follows.
-    logic [7:0]  sent [0:MAX_LENGTH + EXTRA];
+    logic [7:0]  sent [0:2 * MAX_LENGTH + EXTRA];
     logic [31:0] state   = 32'h1d87_2b41;
     int          checked [CHAINS];
     int          failures [CHAINS];
     int          unknown [CHAINS];
     int          cycle = 0;
+
+    // Activity dump
+    string activity;
+    int    fill = 0;
 
     task automatic next_pattern();
         state = state ^ (state << 13);
@@ -139,7 +143,19 @@ module scan_shift_tb;
         end
         next_pattern();
 
+        // The flops start unknown, so the activity run first fills every
+        // chain with the pattern and dumps the dut over the cycles that
+        // follow, which see the toggle rate of a steady shift.
+        if ($value$plusargs("activity=%s", activity)) begin
+            for (int chain = 0; chain < CHAINS; chain++) if (length[chain] > fill) fill = length[chain];
+            cycles += fill;
+        end
+
         while (cycle < cycles) begin
+            if (activity != "" && cycle == fill) begin
+                $dumpfile(activity);
+                $dumpvars(0, dut);
+            end
             @(negedge clk);
             cycle++;
             for (int chain = 0; chain < CHAINS; chain++) begin
