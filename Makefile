@@ -282,6 +282,15 @@ read-views: views
 	@sed -n '/^Power/,/^$$/p' $(VIEWS)/read_back.rpt
 	@tail -1 $(VIEWS)/read_back.rpt
 
+# Failing cases of the read-back. Each runs after the read-back of the
+# layout in BUILD_ROOT, which another layout's targets name with
+# READ_CASE_BASE empty.
+READ_CASES     := read-views-broken read-views-antenna-broken read-views-derate-broken read-views-power-broken \
+                  read-views-shift-power-broken read-views-scan-broken
+READ_CASE_BASE ?= read-views
+.PHONY: $(READ_CASES)
+$(READ_CASES): $(READ_CASE_BASE)
+
 # $(call read_damaged,CASE,MODE,CORNER,FAILURE) reads back the models in
 # READ_BACK/CASE, where one mode and corner is damaged, beside the good
 # read-back's other results, and passes only if the read-back fails with
@@ -305,11 +314,9 @@ define read_damaged
 	    echo "read_views failed the $(1) case for more than its damage"; exit 1; fi
 endef
 
-.PHONY: read-views-derate-broken read-views-power-broken read-views-shift-power-broken read-views-scan-broken
-
 # The read-back must reject a functional slow model written without the
 # derates in its checks.
-read-views-derate-broken: read-views
+read-views-derate-broken:
 	@rm -rf $(READ_BACK)/derate
 	@mkdir -p $(READ_BACK)/derate
 	VIEW_STEP=write VIEW_MODE=func VIEW_CORNER=slow VIEW_DERATE=0 VIEW_OUTPUT=$(READ_BACK)/derate \
@@ -319,7 +326,7 @@ read-views-derate-broken: read-views
 
 # The read-back must reject a functional slow model without its leakage and
 # internal power.
-read-views-power-broken: read-views
+read-views-power-broken:
 	@rm -rf $(READ_BACK)/power
 	@mkdir -p $(READ_BACK)/power
 	@for file in $(DESIGN)_slow.lib $(DESIGN)_slow_min.lib; do \
@@ -330,7 +337,7 @@ read-views-power-broken: read-views
 
 # The read-back must reject a shift slow model without the internal power of
 # its clock pins.
-read-views-shift-power-broken: read-views
+read-views-shift-power-broken:
 	@rm -rf $(READ_BACK)/shift_power
 	@mkdir -p $(READ_BACK)/shift_power
 	@for file in $(DESIGN)_shift_slow.lib $(DESIGN)_shift_slow_min.lib; do \
@@ -340,7 +347,7 @@ read-views-shift-power-broken: read-views
 	$(call read_damaged,shift_power,shift,slow,^FAIL shift slow power)
 
 # The read-back must reject a shift slow model without the pin scan_in[3].
-read-views-scan-broken: read-views
+read-views-scan-broken:
 	@rm -rf $(READ_BACK)/scan
 	@mkdir -p $(READ_BACK)/scan
 	@for file in $(DESIGN)_shift_slow.lib $(DESIGN)_shift_slow_min.lib; do \
@@ -350,7 +357,7 @@ read-views-scan-broken: read-views
 	$(call read_damaged,scan,shift,slow,^FAIL.*(scan_in\[3\]|Liberty shift_slow(_min)? has 262 signal pins))
 
 # The read-back must reject an abstract without the pin dec_apr_data[0].
-read-views-broken: read-views
+read-views-broken:
 	@mkdir -p $(READ_BACK)/broken
 	cp $(READ_BACK)/*.tsv $(READ_BACK)/broken/
 	sed '/^  PIN dec_apr_data\[0\]$$/,/^  END dec_apr_data\[0\]$$/d' $(VIEWS)/$(DESIGN).lef > $(READ_BACK)/broken/$(DESIGN).lef
@@ -368,7 +375,7 @@ read-views-broken: read-views
 # ANTENNAGATEAREA, and one where that entry is 0.1000 um2.
 ANTENNA_PIN := dec_apr_data\[0\]
 
-read-views-antenna-broken: read-views
+read-views-antenna-broken:
 	@mkdir -p $(READ_BACK)/antenna
 	cp $(READ_BACK)/*.tsv $(READ_BACK)/antenna/
 	sed '/^  PIN $(ANTENNA_PIN)$$/,/^  END $(ANTENNA_PIN)$$/{/ANTENNAGATEAREA/d}' $(VIEWS)/$(DESIGN).lef \
@@ -820,6 +827,11 @@ eco-read-views: eco-views
 	@sed -n '/^Models against sign-off/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
 	@sed -n '/^Power/,/^$$/p' $(ECO_VIEWS)/read_back.rpt
 	@tail -1 $(ECO_VIEWS)/read_back.rpt
+
+# The read-back's failing cases on the views of release 1.1
+.PHONY: $(addprefix eco-,$(READ_CASES))
+$(addprefix eco-,$(READ_CASES)): eco-%: eco-read-views
+	$(MAKE) --no-print-directory $* READ_CASE_BASE= BUILD_ROOT=$(ECO_ROOT) SIGNOFF_RESULTS=$(ECO_SIGNOFF_OUT)
 
 # The cells that the ECO added, drawn apart on the 1.1 layout around them
 .PHONY: eco-image
