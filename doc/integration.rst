@@ -230,7 +230,7 @@ files of a pair hold the same checks, power data and area, and each
 library is named after its file. VDD and VSS are pg_pin groups.
 
 flow/timing_model.tcl writes the models from the final database and the
-sign-off extraction. Eight characterization points are each timed in an
+sign-off extraction. Nine characterization points are each timed in an
 OpenSTA session of their own, with only that corner's cell and SRAM
 libraries loaded and the mode's SDC without its port budgets, drivers and
 loads. A point drives the clock ports and the data inputs with a cell of
@@ -246,6 +246,7 @@ nominal     sg13g2_buf_4    sg13g2_buf_4    0.020
 clock16     sg13g2_buf_16   sg13g2_buf_4    0.020
 clock8      sg13g2_buf_8    sg13g2_buf_4    0.020
 clock2      sg13g2_buf_2    sg13g2_buf_4    0.020
+clock1      sg13g2_buf_1    sg13g2_buf_4    0.020
 data16      sg13g2_buf_4    sg13g2_buf_16   0.005
 data8       sg13g2_buf_4    sg13g2_buf_8    0.050
 data2       sg13g2_buf_4    sg13g2_buf_2    0.100
@@ -288,9 +289,14 @@ rst_n and aresetn carry the bound of the SDC (set_max_delay
 -ignore_clock_latency). Their arcs hold the path from the pin and the
 check of the register that it reaches, but no clock insertion, so the
 chip must keep the bound with -ignore_clock_latency and the false hold
-path from the delivered SDC. In the shift mode the resets also reach outputs through
-the registers' asynchronous clear. These input-to-output arcs are taken at
-the nominal point only, so their tables hold one figure.
+path from the delivered SDC. In the shift mode the resets and test_mode
+also reach outputs through the registers' asynchronous clear. These
+input-to-output arcs have tables over the input's slew and the output's
+load. The data points change both at once, so the load's share of each
+point is taken from a clock-to-output arc of the same output, which ends
+in the same output stage, and the rest is the input slew's share. A
+non-unate arc takes, for each output edge, the input edge that is worse at
+the nominal point.
 
 The shift models time the shift mode as its SDC holds it, with scan_en and
 test_mode high. The arcs of scan_en and test_mode themselves are measured
@@ -375,11 +381,16 @@ flow/power_model.tcl measures the figures as the sign-off command
 measures its own, from the activity of the testbench's workload run on
 the routed netlist with the sign-off extraction and only that corner's
 libraries, and at the typical corner it must equal the command's figure
-within one part in a million. A register, clock gate, SRAM or clock buffer
+within one part in a million. The shift models carry the scan shift
+power in the same way. Its activity comes from the scan shift simulation
+of the routed netlist (scripts/scan_shift.sh with both clocks at 25 MHz),
+which first fills every chain and then records one shift through the
+longest chain and 32 more cycles of a pseudo-random pattern. Every pin of
+the netlist is annotated from that record. A register, clock gate, SRAM or clock buffer
 belongs to the clock at its clock pin or output, and any other cell to the
 clock that launches data through it. A cell that both clocks launch
-through, or that no clock reaches, is counted with clk. The shift models
-carry the leakage only, because the workload is a functional one.
+through, or that no clock reaches, is counted with clk. Every model
+carries the workload's leakage.
 
 The block's own figures are below, from run 11 on the 1.0 layout, in mW.
 Every figure rests on the workload's activity from a simulation without
@@ -402,6 +413,23 @@ The clk and aclk columns are dynamic power. Cells that both clocks launch
 through add 0.018 to 0.028 uW to clk, and cells that no clock reaches
 under 0.001 uW.
 
+The scan shift figures of the 1.0 layout at 25 MHz, for the chip's test
+plan, are below from run 14, in mW. The 1.1 layout gives 18.308, 22.234
+and 28.077 mW. They are estimates on the same terms as the workload's.
+Every flip-flop shifts in each cycle and every clock gate is open, so the
+clock trees draw their full power. The SRAMs' enables and write enables
+come from flip-flops in the chains, so the macros read and write during
+a shift and lose their contents. A test program with a quieter fill than
+the pseudo-random one draws less.
+
+===================  ==========  ==========  ==========  ==========
+Corner               Total       clk         aclk        Leakage
+===================  ==========  ==========  ==========  ==========
+slow_1p08V_125C      18.293      17.508      0.727       0.0575
+typ_1p20V_25C        22.217      21.337      0.869       0.0115
+fast_1p32V_m40C      28.057      26.981      1.050       0.0259
+===================  ==========  ==========  ==========  ==========
+
 The area attribute is the footprint of the L as the abstract's outline
 gives it, 2,298.24 x 1,640.52 um less the notch of 919.20 x 737.10 um, that
 is 3,092,766.36 um\ :sup:`2`. The chip's floorplan counts the block with
@@ -423,27 +451,65 @@ endpoint of the command's report whose worst path starts or ends at a
 port is timed again and must agree with the report within 0.5 ps. The
 chip is a netlist that holds the block as instance u_block, with the pair
 of models of the mode and corner. It takes the delivered SDC's clocks,
-uncertainty, derates, case analysis and reset bounds, sg13g2_buf_4 on
-every input and 20 fF on every output. Each budget counts from the
-reference register's clock arrival that sign-off reports, taken 5% late
-for setup and 5% early for hold as sign-off takes it. On a path bounded by
-set_max_delay -ignore_clock_latency (the resets in the shift mode, which
-reach outputs) the block's timer drops that arrival from an output's
-budget, and the chip's bound is set lower by the same amount. In the shift
-mode scan_en and test_mode are timed on both sides with their case
-analysis lifted, against a budget of 10.0 ns from clk's reference
-register, as the shift SDC gives the functional ports.
+uncertainty, derates, case analysis and reset bounds, and the drivers and
+loads of one of the read-back points below. Each budget counts from the
+reference register's clock arrival, taken 5% late for setup and 5% early
+for hold as sign-off takes it. At the nominal point that arrival is the
+one that sign-off reports, and the block's own must equal it. At the other
+points it is the block's own at the same point, because the block's
+budgets follow the clock arrival that the point's clock driver gives. On
+a path bounded by set_max_delay -ignore_clock_latency (the resets in the
+shift mode, which reach outputs) the block's timer drops that arrival
+from an output's budget, and the chip's bound is set lower by the same
+amount. In the shift mode scan_en and test_mode are timed on both sides
+with their case analysis lifted, against a budget of 10.0 ns from clk's
+reference register, as the shift SDC gives the functional ports.
 
-For each port the worst setup and the worst hold slack are compared. An
-input's setup and hold are its setup and hold arcs, and an output's are
-its clock-to-output arcs at max and at min. The read-back fails where the
-model is more than 10 ps optimistic or more than 100 ps pessimistic, or
-where a port is timed on one side only, and it lists every port that is
-more than 50 ps pessimistic. It also fails where the chip's power
-analysis of a functional model, with the clocks at their frequencies,
-differs from the block's workload figure at that corner by more than 5%,
-where any model's leakage differs from the block's by more than 1%, or
-where a model's area is not the abstract's footprint.
+The nominal point is the chip's set-up of section 6.1 and a
+characterization point itself. The two others lie off the grid of
+characterization points, so that they test the tables' interpolation and
+the sum of each index's change.
+
+==========  ==================  ==========================  ==========
+Point       Clock driver        Data driver                 Load (pF)
+==========  ==================  ==========================  ==========
+nominal     sg13g2_buf_4        sg13g2_buf_4                0.020
+weak        sg13g2_buf_1        sg13g2_buf_1                0.100
+between     sg13g2_inv_8        sg13g2_buf_4, 0.15 ns ramp  0.035
+==========  ==================  ==========================  ==========
+
+The kit's buffers come in steps of two in strength, and every other cell
+with one output matches one of them at the clock pins, so the between
+point drives the clock pins with an inverter, which gives a slew between
+those of clock16 and clock8, and the data pins with sg13g2_buf_4 behind a
+0.15 ns input ramp. At light data pins the drivers' slews lie within a few
+picoseconds of each other and not in the order of their strength, so some
+data pins fall outside their table's index. The read-back counts, for each
+point, the clock pins, data pin edges and outputs that fall between two
+index values, on one, or outside the index.
+
+A chip wire on the clock pins was tried as a load on the block's port and
+left out. OpenSTA drops set_load on an input port whose net has
+parasitics, and with 0.1 pF put into a copy of the extraction at the
+port nodes the models came out up to 102 ps off at the slow corner, and
+optimistic for the inputs' hold (run 14, section 2). The clk and aclk
+pins lump 0.213 and 0.185 pF of wire and cell pins inside the block at the
+slow corner, which the block's own analysis sees as a distributed net.
+The chip should therefore drive clk and aclk from a buffer next to the
+pin, as the characterization points do.
+
+For each port, point, mode and corner the worst setup and the worst hold
+slack are compared. An input's setup and hold are its setup and hold arcs,
+and an output's are its clock-to-output arcs at max and at min. The
+read-back fails where the model is more than 10 ps optimistic or more than
+100 ps pessimistic, or where a port is timed on one side only, and it
+lists every port that is more than 50 ps pessimistic. It also fails where
+the chip's power analysis of a model, with the clocks at their
+frequencies, differs from the block's figure of its mode at that corner
+by more than 5% (the workload for the functional models, the scan shift
+for the shift models), where any model's leakage differs from the block's
+by more than 1%, or where a model's area is not the abstract's
+footprint.
 
 The following make targets each damage one view and pass only if the
 read-back fails on that damage and on nothing else:
@@ -458,6 +524,8 @@ read-views-derate-broken            functional slow models written without the
                                     derates in their checks
 read-views-power-broken             functional slow models without their
                                     leakage and internal power
+read-views-shift-power-broken       shift slow models without the internal
+                                    power of their clock pins
 read-views-scan-broken              shift slow models without the pin
                                     scan_in[3]
 ==================================  ==============================================
@@ -490,11 +558,12 @@ The views are read as follows:
 - The SPEF files are compared with sign-off's extraction.
 - The GDS is opened in KLayout.
 
-The results for the 1.0 layout in run 11 are below. The 1.1 layout gave
-the same apart from the figures that section 9 lists.
+The results for the 1.0 layout in run 14 are below. The 1.1 layout gave
+the same apart from the figures that section 9 lists, and the derivative
+those of section 12.
 
 ==========================================  ==========================================
-Check                                       Run 11, 1.0 layout
+Check                                       Run 14, 1.0 layout
 ==========================================  ==========================================
 LEF size                                    2,298.24 x 1,640.52 um
 LEF notch                                   919.20 x 737.10 um from (1,379.04, 903.42)
@@ -519,10 +588,14 @@ LEF antenna data                            263 pins equal to the database, 184 
 block timing against sign-off's report      equal within 0.05 ps at 635, 637, 846 and
                                             844 port paths (func slow, func fast,
                                             shift slow, shift fast)
-models against the block, every port        within 0.1 ps, except test_mode setup in
-                                            shift (6.2 ps slow, 0.8 ps fast pessimistic)
+models against the block, nominal and       within 0.2 ps, except test_mode setup in
+weak points                                 shift (14.1 ps and 9.5 ps pessimistic, slow)
+models against the block, between point     within 4.4 ps, except test_mode setup in
+                                            shift (14.4 ps pessimistic, slow)
 ports over 50 ps pessimistic                none
 power at the chip, func slow and fast       40.949 and 62.553 mW, equal to the block
+power at the chip, shift slow and fast      18.292 and 28.057 mW, within 0.01% of the
+                                            block
 leakage at the chip, all models             equal to the block
 ==========================================  ==========================================
 
@@ -532,29 +605,43 @@ shift mode, where scan_en and test_mode are timed too. The rest are the
 ten AXI4-Lite inputs that reach no cell and the two outputs that are tied
 low (s_axi_bresp[0] and s_axi_rresp[0]). The table below gives the
 count of port checks in each band of the model's slack less the block's,
-at each mode and corner of the 1.0 layout in run 11.
+at each mode, corner and point of the 1.0 layout in run 14.
 
-==========  ======  ============  ==============  ==============  ==============  ==============
-Mode        Corner  Optimistic    Within 10 ps    10 to 50 ps     50 to 100 ps    Over 100 ps
-                    over 10 ps                    pessimistic     pessimistic     pessimistic
-==========  ======  ============  ==============  ==============  ==============  ==============
-func        slow    0             492             0               0               0
-func        fast    0             492             0               0               0
-shift       slow    0             496             0               0               0
-shift       fast    0             496             0               0               0
-==========  ======  ============  ==============  ==============  ==============  ==============
+==========  ======  ========  ============  ============  ============  ============  ============
+Mode        Corner  Point     Optimistic    Within        10 to 50 ps   50 to 100 ps  Over 100 ps
+                              over 10 ps    10 ps         pessimistic   pessimistic   pessimistic
+==========  ======  ========  ============  ============  ============  ============  ============
+func        slow    nominal   0             492           0             0             0
+func        slow    weak      0             492           0             0             0
+func        slow    between   0             492           0             0             0
+func        fast    nominal   0             492           0             0             0
+func        fast    weak      0             492           0             0             0
+func        fast    between   0             492           0             0             0
+shift       slow    nominal   0             495           1             0             0
+shift       slow    weak      0             496           0             0             0
+shift       slow    between   0             495           1             0             0
+shift       fast    nominal   0             496           0             0             0
+shift       fast    weak      0             496           0             0             0
+shift       fast    between   0             496           0             0             0
+==========  ======  ========  ============  ============  ============  ============  ============
 
-The largest difference is at test_mode in the shift mode, 6.2 ps
-pessimistic at the slow corner. The derate case
-(``make read-views-derate-broken``) was up to 260.3 ps optimistic, and
-the read-back rejected it at 338 of the 492 port checks.
+The largest difference is at test_mode's setup in the shift mode, 14.4 ps
+pessimistic at the slow corner. The block's worst path there runs from a
+falling test_mode through the registers' clear to s_axi_wready. The
+model's non-unate arc to that output holds one table for the falling
+edge, which the chip applies to the rising edge too, whose driver is 3.5
+ps slower and whose slew lies above that table's index. The arc's two
+input edges would need arcs of their own to remove it. The derate
+case (``make read-views-derate-broken``) was up to 279.8 ps optimistic,
+and the read-back rejected it at 338 of the 492 port checks at each
+point.
 
 The following are not checked by the read-back:
 
 - the GDS against the LEF pins, and the layout rules, which sign-off checks
 - the SPEF read on the netlist at the chip
-- the models at other drivers and loads than the nominal ones, where the
-  tables interpolate between the characterization points
+- drivers and loads other than those of the three points, and a chip wire
+  ahead of a clock pin, which the between point leaves out (section 7)
 - a pin that a bus keeps in the model without its pin group, which the
   pin count does not see (the timing comparison does, as the scan case
   shows)
@@ -573,6 +660,8 @@ Figure                          Basis
 ==============================  ====================================================
 power, 50.4 mW (run 09)         typical corner, activity of the bench's workload run
                                 without cell delays, so glitch power is left out
+scan shift power (run 14)       activity of a pseudo-random shift without cell
+                                delays, at every corner
 power, slow and fast (run 11)   the same activity at the other corners, which
                                 sign-off does not measure
 SRAM leakage                    one cell_leakage_power figure in each SRAM view
@@ -709,55 +798,170 @@ were up to 0.15 ns optimistic. With those of 1.1.1 every port is within
 0.1 ps of the block's own analysis at the chip's nominal drivers and loads,
 apart from test_mode in the shift mode, 6.2 ps pessimistic (run 11).
 
-The following stay open. A path from an input port to an output port
-(the resets and test_mode in the shift mode) is modelled at the nominal
-driver and load only. The tables between the characterization points are
-not compared with the block. The shift models carry no internal power,
-because no activity of the shift mode was simulated.
+Release 1.1.1 left three items open, which release 1.1.2 closes (section
+11). A path from an input port to an output port (the resets and
+test_mode in the shift mode) was modelled at the nominal driver and load
+only, the tables between the characterization points were not compared
+with the block, and the shift models carried no internal power.
 
-11 Release 2.0 (Preliminary)
-============================
+11 Release 1.1.2
+================
+
+Release 1.1.2 changes the hand-off views of the 1.0 and 1.1 layouts and
+nothing else. The layouts, and with them the GDS, LEF, netlist, SPEF and
+SDC, are those of release 1.1.1, rebuilt byte for byte in run 14. The
+Liberty models change as follows.
+
+====================================  ==================================================
+Item                                  Release 1.1.2
+====================================  ==================================================
+clock characterization                a ninth point, clock1 (sg13g2_buf_1 on the
+                                      clock pins), so that the clock index reaches the
+                                      slew of the weakest kit buffer
+input-to-output arcs                  tables over input slew and output load (the
+                                      resets and test_mode to the outputs in the shift
+                                      mode), where 1.1.1 held one figure
+shift power                           the scan shift simulation's internal power on clk
+                                      and aclk in the shift models (section 6.3)
+read-back                             at the nominal point and at two points off the
+                                      grid, the weak and the between point (section 7)
+====================================  ==================================================
+
+With the models of 1.1.1 the weak point was 46.9 ps optimistic at the
+slow corner, because the clock insertion was extrapolated from the
+nominal and clock2 points to a slew twice that of clock2 (run 14,
+section 2). A chip that reads the 1.1.1 models with a clock driver weaker
+than sg13g2_buf_2 should take the 1.1.2 models. Nothing else changes for
+the chip.
+
+12 Release 2.0
+==============
 
 Release 2.0 is the four-lane derivative ``batumira_jd4`` (specification
 section 12), a macro of its own for chips whose carriers need eight
-passes a slot. Its sources and outline are frozen, and its first full
-pass is signed off (run 13). Its hand-off views are not written yet, so
-the figures below are for floorplanning and for the decoder's design.
+passes a slot. It has the ports, registers, clocks, resets, modes and
+formats of release 1.1, in a larger outline. Its views are built by
+``make jd4-views`` with the generators of 1.0 and read back by
+``make jd4-read-views`` and its failing cases, under the same file names
+with batumira_jd4 in place of batumira_jd, in build/batumira_jd4/views.
+Sections 6 and 7 hold for them as for 1.0, with the figures below.
+
+12.1 For Chip Software
+----------------------
+
+The registers are those of release 1.1 (interface section 3), and VERSION
+reads 0x00020000 where 1.1 reads 0x00010100 and 1.0 reads 0x00010000, so
+software tells the three apart by that register alone. A pass holds 176
+groups of 8,448 cycles in all, and each group gives two extrinsic words,
+the second 17 cycles after the first.
+
+12.2 For the Decoder
+--------------------
+
+The slot of 82,944 cycles holds eight passes only if the decoder answers
+each pass in time. From a pass's last extrinsic transfer to the last
+a-priori transfer of the next set must take at most 1,875 cycles, of which
+352 are the set's own transfers, so the decoder's own time is at most
+1,523 cycles a pass. This holds for every set, the final one included. At
+that interval a slot of eight passes takes 82,939 cycles (specification
+section 12.2). A decoder that needs more delays every later slot.
+
+12.3 For Chip Integration
+-------------------------
+
+The pins keep the edges, layers and order of section 2, placed by the
+same rules on the larger outline. Their stretches in the abstract of
+run 14 are below, as pin centres in um from the lower-left corner.
+
+==============================================  =====  ======  ======================================
+Ports                                           Pins   Layer   Edge and stretch
+==============================================  =====  ======  ======================================
+fe_*                                            82     Metal3  left edge, y = 1,326.4 to 1,473.4
+dec_apr_*                                       27     Metal3  notch vertical edge x = 1,436.6,
+                                                               y = 961.0 to 1,464.5
+dec_ext_*                                       27     Metal2  notch horizontal edge y = 940.7,
+                                                               x = 1,464.5 to 2,367.8
+clk, rst_n, scan_en, test_mode, scan_in[6:0],   18     Metal2  bottom edge, x = 833.8 to 975.4
+scan_out[6:0]
+aclk, aresetn, s_axi_*, irq, scan_in[7],        109    Metal2  bottom edge, x = 1,806.7 to 2,382.7
+scan_out[7]
+==============================================  =====  ======  ======================================
+
+The other items that differ from release 1.1 are below.
 
 ====================================  ==================================================
 Item                                  batumira_jd4
 ====================================  ==================================================
 macro and GDS cell                    batumira_jd4
-outline                               L, bounding box 2,395.20 x 1,712.34 um, notch
-                                      958.08 x 771.12 um at the upper right
-pins                                  the same ports, edges and order within each
-                                      interface as release 1.1, placed by the 1.0
-                                      rules on the larger outline
-supply                                TopMetal1 straps at the 75.6 um pitch of 1.0
-registers                             those of release 1.1, VERSION 0x00020000
-pass                                  176 groups, 8,448 cycles, two extrinsic words a
-                                      group, the second 17 cycles after the first
-decoder interval for eight passes     at most 1,875 cycles from a pass's last
-                                      extrinsic transfer to the last a-priori transfer
-                                      of the next set, 1,523 of them the decoder's own
+abstract                              2,395.20 x 1,712.34 um, notch 958.08 x 771.12 um
+                                      from x = 1,437.12 and y = 941.22 to the
+                                      upper-right corner
+area attribute                        3,362,602.12 um2, the L's footprint
+supply                                TopMetal1 straps as in section 3, 31 of VDD and
+                                      32 of VSS
 scan chains                           seven clk chains of 668 or 669 flip-flops and
                                       one aclk chain of 200
 ====================================  ==================================================
 
-The decoder interval holds for each set after every pass, the final set
-included, and gives a slot of 82,939 cycles against 82,944 (specification
-section 12.2). A decoder that needs more delays every later slot.
+12.4 Figures
+------------
 
-The layout's figures from run 13 are below.
+The layout's figures are below, from run 14, in which the derivative was
+built from a clean checkout and signed off with 1.0 and 1.1 and its views
+were read back.
 
-====================================  ====================
-Figure                                batumira_jd4 (run 13)
-====================================  ====================
+====================================  ======================
+Figure                                batumira_jd4 (run 14)
+====================================  ======================
 setup WNS, func, slow                 +0.219 ns
 hold WNS, func and shift, fast        +0.028 ns
 setup WNS, shift, slow                +3.191 ns
 clock insertion clk / aclk, slow      2.196 / 2.215 ns
 aclk minus clk, slow / fast           +19 / -13 ps
 static IR drop, VDD / VSS             0.108% / 0.171%
-power, workload, typical (est.)       66.16 mW
-====================================  ====================
+models against the block              every port within 10 ps at the three points
+====================================  ======================
+
+The block's power by corner and mode is below in mW. The functional
+figures rest on the workload's activity and the shift figures on the scan
+shift simulation at 25 MHz (section 6.3), and all are estimates. The
+models of both modes carry the workload's leakage.
+
+===================  ======  ==========  ==========  ==========  ==========
+Corner               Mode    Total       clk         aclk        Leakage
+===================  ======  ==========  ==========  ==========  ==========
+slow_1p08V_125C      func    53.761      52.767      0.927       0.0665
+typ_1p20V_25C        func    66.161      64.986      1.162       0.0137
+fast_1p32V_m40C      func    81.929      80.471      1.427       0.0309
+slow_1p08V_125C      shift   22.333      21.504      0.762       0.0678
+typ_1p20V_25C        shift   27.106      26.182      0.910       0.0138
+fast_1p32V_m40C      shift   34.022      32.891      1.100       0.0310
+===================  ======  ==========  ==========  ==========  ==========
+
+13 Repository
+=============
+
+The block's repository holds the parts below. ``make`` builds every
+layout and view from it, and the README lists the main targets.
+
+====================  ===========================================================
+Folder                Contents
+====================  ===========================================================
+doc/                  specification, interface, design review, integration notes
+rtl/                  SystemVerilog RTL of release 1.0, one module per file
+tb/                   self-checking top-level testbench of release 1.0
+eco/                  release 1.1: RTL and bench patches, synthesis of the new
+                      logic, cone comparison and the ECO stage
+jd4/                  release 2.0: RTL, bench and flow patches of the four-lane
+                      derivative and its design description
+model/                bit-exact reference model and case generator
+tests/                generated cases, the reset four-state and scan shift
+                      benches, planted faults
+constraints/          SDC of the modes func and shift
+flow/                 Tcl flow: synthesis, floorplan, grid, placement, routing,
+                      views and their timing and power models
+scripts/              floorplan, accumulator-loop, reset and scan checks,
+                      read-back of the views, pictures
+signoff/              sign-off configurations, locked limits, pending list
+runs/                 run table and run records
+====================  ===========================================================
