@@ -1001,3 +1001,14 @@ accumulator loop slack, slow corner    +1.192 ns
 The workload power rises from the two-lane block's 50.43 mW because the
 lanes double and both correlation macros are read in every cycle of a
 pass.
+
+12.9 Release
+------------
+
+Release 2.0 is commit 8be7fa8. Run 14 built it with 1.0 and 1.1 from a
+clean checkout and signed all three off with SIGNOFF PASS, and the
+sign-off command's release run passed on each. Its hand-off views are
+those of section 6 of the integration notes under the cell name
+batumira_jd4, and the read-back held the models within 10 ps of the
+block at every port, in both modes, at both corners and at all three
+read-back points. The block's figures in that run equal those of run 13.

@@ -49,6 +49,9 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 13    c8390ea, 4 lanes     eco           +0.219     0.000       +0.028     --        0      --            --
 13    8b59104, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
 13    c586d05, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
+14    8be7fa8, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
+14    8be7fa8, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
+14    8be7fa8, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -70,3 +73,8 @@ Its placed cells come from the placed database and its sign-off cells from
 the final netlist without fill, antenna diodes included. Its second sign-off
 row is the clean ``make signoff`` of section 5 of its record, which also
 repeated the 1.0 and 1.1 figures of run 11.
+
+Run 14 is the release run of 2.0 and of views revision 1.1.2. A clean
+``make signoff RECORD=1`` of commit 8be7fa8 rebuilt all three layouts with
+the figures of runs 11 and 13, and the views of each were written and read
+back at three driver and load points.
