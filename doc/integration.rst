@@ -851,9 +851,9 @@ Sections 6 and 7 hold for them as for 1.0, with the figures below.
 
 The registers are those of release 1.1 (interface section 3), and VERSION
 reads 0x00020000 where 1.1 reads 0x00010100 and 1.0 reads 0x00010000, so
-software tells the three apart by that register alone. A pass holds 176
-groups of 8,448 cycles in all, and each group gives two extrinsic words,
-the second 17 cycles after the first.
+software tells the three apart by that register alone. A pass holds the
+lanes for 176 groups, 8,448 cycles in all, and each group gives two
+extrinsic words, the second 17 cycles after the first.
 
 12.2 For the Decoder
 --------------------
@@ -897,8 +897,8 @@ abstract                              2,395.20 x 1,712.34 um, notch 958.08 x 771
                                       from x = 1,437.12 and y = 941.22 to the
                                       upper-right corner
 area attribute                        3,362,602.12 um2, the L's footprint
-supply                                TopMetal1 straps as in section 3, 31 of VDD and
-                                      32 of VSS
+supply                                TopMetal1 straps as in section 3, 31 shapes of
+                                      VDD and 32 of VSS in the abstract
 scan chains                           seven clk chains of 668 or 669 flip-flops and
                                       one aclk chain of 200
 ====================================  ==================================================
