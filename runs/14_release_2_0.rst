@@ -85,16 +85,16 @@ off the derivative, with the project's own checks on each layout::
 
 The lock check passed on each, since the clone had the locked limits
 beside it, which run 13's clone had not. Every own check passed on the
-three layouts, and each of their failing cases was rejected: the floorplan
-at placement and on the final layout, the accumulator loops with their
-slack (+1.761 ns for 1.0 and 1.1, +1.192 ns for the derivative), the
-reset four-state simulation, the scan shift through every chain (566
-cycles for 1.0 and 1.1, 701 cycles for the derivative), the clock balance
-and the feed points. The
-command rewrote runs/signoff.csv with the figures of all three, and the
-file came out byte-equal to the committed one of run 13, so every
-recorded figure of runs 11 and 13 repeats (setup +0.159, +0.159 and
-+0.219 ns, hold +0.032, +0.031 and +0.028 ns, workload power 50.426,
+three layouts: the floorplan at placement and on the final layout, the
+accumulator loops with their slack (+1.761 ns for 1.0 and 1.1, +1.192 ns
+for the derivative), the reset four-state simulation, the scan shift
+through every chain (566 cycles for 1.0 and 1.1, 701 cycles for the
+derivative), the clock balance and the feed points. The damaged
+floorplan and loop copies that make signoff checks beside them were
+rejected. The command rewrote runs/signoff.csv with the figures of all
+three, and the file came out byte-equal to the committed one of run 13,
+so every recorded figure of runs 11 and 13 repeats (setup +0.159, +0.159
+and +0.219 ns, hold +0.032, +0.031 and +0.028 ns, workload power 50.426,
 50.438 and 66.161 mW at the typical corner).
 
 The command's release run then passed on each configuration, with its own
@@ -106,8 +106,8 @@ output folder beside the sign-off run's::
     SIGNOFF PASS batumira_jd4: 30 passed; not applicable: frozen, rebuilt,
     levels, faults
 
-They took 21, 25 and 28 minutes. Each notes that the kit's
-extra DRC rules were not run, since the release has over 10,000 cells.
+They took 21, 25 and 28 minutes. Each notes that the kit's extra DRC
+rules were not run, since the release has over 10,000 cells.
 
 4 Views and Read-back
 =====================
@@ -116,13 +116,13 @@ The views of all three layouts were written from the run's final
 databases and read back, each with its six failing cases: ``make views
 read-views`` with the cases for 1.0, the same with the eco- prefix for
 1.1, and with the jd4- prefix for the derivative. The views and cases of
-1.0 and 1.1 took 67 minutes in one make invocation with 6 threads, beside
-the derivative's build. The derivative's views and read-back took 26
-minutes, and its cases 2 more, run after its read-back with
-READ_CASE_BASE empty so that each case did not repeat it. The 1.0 and 1.1 views
-came out byte-equal to those of the trials of section 2, which were
-written from the layouts of run 13's clean rebuild. Every read-back
-passed, and every failing case was rejected on its damage alone.
+1.0 and 1.1 took 67 minutes in one make invocation with 6 threads,
+beside the derivative's build. The derivative's views and read-back took
+26 minutes, and its cases 2 more, run after its read-back with
+READ_CASE_BASE empty so that each case did not repeat it. The views of
+all three came out byte-equal to those written in the trials before the
+run from the layouts of run 13's clean rebuild. Every read-back passed,
+and every failing case was rejected on its damage alone.
 
 Each layout has 1,976 port checks at each point (492 in each functional
 corner, 496 in each shift corner). The largest differences of the model's
@@ -165,8 +165,9 @@ later driver and slower slew (0.0844 against 0.0687 ns)::
                       14.0668   slack (MET)
 
 Arcs of their own for the two input edges would remove it. In the
-derivative's models test_mode's setup is within 4.0 ps of the block. The derate case was up to 279.8 ps optimistic on 1.0 and
-was rejected at 338 of the 492 functional slow checks at each point.
+derivative's models test_mode's setup is within 4.0 ps of the block. The
+derate case was up to 279.8 ps optimistic on 1.0 and was rejected at 338
+of the 492 functional slow checks at each point.
 
 The chip's power of every model came within 0.01% of the block's figure
 of its mode and corner, and its leakage equal to the block's.
