@@ -32,7 +32,7 @@ FINAL_V       := $(BUILD_ROOT)/final/final.v
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
         loop-slack reset-xcheck reset-xcheck-broken cts route eco final gds signoff \
         signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken views \
-        power-sources power-sources-broken
+        power-sources power-sources-broken scan-shift-sram-broken
 
 all: place
 
@@ -564,14 +564,17 @@ reset-xcheck-broken:
 
 SCAN_ODB          ?= $(PLACE_ODB)
 SCAN_REPORT       ?= $(BUILD_ROOT)/place/scan_chains.rpt
+SCAN_SRAM         ?=
 SCAN              := $(BUILD_ROOT)/scan_shift
 BALANCE_ODB       ?= $(CTS_ODB)
 BALANCE_SPEF_SLOW ?=
 BALANCE_SPEF_FAST ?=
 BALANCE           := $(BUILD_ROOT)/clock_balance
 
+# SCAN_SRAM=1 also requires every SRAM disabled in shift. The option carries
+# its own trailing space, so that the command line stays as it was without it.
 scan-shift: $(SCAN_ODB)
-	scripts/scan_shift.sh -o $(SCAN) -r $(SCAN_REPORT) $(SCAN_ODB)
+	scripts/scan_shift.sh -o $(SCAN) -r $(SCAN_REPORT) $(if $(filter 1,$(SCAN_SRAM)),-m )$(SCAN_ODB)
 
 # The check must reject a netlist with the scan input of one chain 3 flop cut,
 # and a stitching report that gives chain 7 one flop too few.
@@ -588,6 +591,21 @@ scan-shift-broken: $(SCAN_ODB)
 	@if scripts/scan_shift.sh -o $(SCAN)/broken/short -r $(SCAN)/broken/short.rpt $(SCAN_ODB) \
 	    > $(SCAN)/broken/short.log; then echo "scan_shift passed a chain 7 longer than reported"; exit 1; fi
 	@grep 'FAIL chain 7 has' $(SCAN)/broken/short.log
+
+# The SRAM check must reject a netlist in which scan_en enables the tap SRAM.
+scan-shift-sram-broken: $(SCAN_ODB)
+	@mkdir -p $(SCAN)/sram_broken
+	SCAN_ODB=$(SCAN_ODB) SCAN_OUTPUT=$(SCAN)/sram_broken SCAN_REPORT=$(SCAN_REPORT) \
+	    openroad -no_init -threads 1 -exit scripts/scan_netlist.tcl > $(SCAN)/sram_broken/netlist.log 2>&1 \
+	    || (tail -20 $(SCAN)/sram_broken/netlist.log; exit 1)
+	sed '/ \\u_sram_tap\.u_macro /,/;/s/\.A_MEN([^)]*)/.A_MEN(scan_en)/' $(SCAN)/sram_broken/scan.v \
+	    > $(SCAN)/sram_broken/enabled.v
+	@if cmp -s $(SCAN)/sram_broken/scan.v $(SCAN)/sram_broken/enabled.v; then \
+	    echo "no A_MEN of u_sram_tap found"; exit 1; fi
+	@if scripts/scan_shift.sh -m -o $(SCAN)/sram_broken -r $(SCAN_REPORT) -n $(SCAN)/sram_broken/enabled.v \
+	    $(SCAN_ODB) > $(SCAN)/sram_broken/run.log; then echo "scan_shift passed an SRAM enabled in shift"; exit 1; fi
+	@grep '^scan_shift: sram u_sram_tap.u_macro A_MEN 1 in shift cycle 1$$' $(SCAN)/sram_broken/run.log
+	@grep '^scan_shift: FAILED, SRAM ' $(SCAN)/sram_broken/run.log
 
 clock-balance: $(BALANCE_ODB)
 	scripts/clock_balance.sh -o $(BALANCE) \
@@ -866,6 +884,7 @@ JD4_TARGETS := synth floorplan pdn place groute cts route eco final image check-
                check-floorplan-broken check-floorplan-final check-floorplan-final-broken check-loops \
                check-loops-broken loop-slack reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
                clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks \
+               scan-shift-sram-broken \
                views read-views read-views-broken read-views-antenna-broken read-views-derate-broken \
                read-views-power-broken read-views-shift-power-broken read-views-scan-broken
 

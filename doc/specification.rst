@@ -585,7 +585,9 @@ Check                            Content
 ``make check-loops``             each accumulator's feedback passes no other register
 ``make loop-slack``              worst setup slack on the accumulator loops
 ``make reset-xcheck``            no control output unknown after reset, four-state
-``make scan-shift``              a pattern shifted through every chain of the netlist
+``make scan-shift``              a pattern shifted through every chain of the netlist,
+                                 and with SCAN_SRAM=1 the A_MEN pin of every SRAM
+                                 macro low in every shift cycle
 ``make clock-balance``           aclk's mean insertion within 100 ps of clk's, at the
                                  slow and fast corners on the sign-off parasitics
 ``make power-sources``           the IR-drop feed points match the grid

@@ -6,9 +6,10 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: scripts/scan_shift.sh [-o OUTPUT_DIR] [-r CHAIN_REPORT] [-n NETLIST] [-a VCD] DATABASE" >&2
+    echo "usage: scripts/scan_shift.sh [-o OUTPUT_DIR] [-r CHAIN_REPORT] [-n NETLIST] [-a VCD] [-m] DATABASE" >&2
     echo "  -n simulates NETLIST in place of the one written from DATABASE" >&2
     echo "  -a also writes the shift activity of the dut to VCD" >&2
+    echo "  -m also requires A_MEN of every SRAM macro low in every shift cycle" >&2
     exit 2
 }
 
@@ -16,12 +17,14 @@ output=build/scan_shift
 report=""
 netlist=""
 activity=""
-while getopts "o:r:n:a:h" option; do
+watch=""
+while getopts "o:r:n:a:mh" option; do
     case $option in
         o) output=$OPTARG ;;
         r) report=$OPTARG ;;
         n) netlist=$OPTARG ;;
         a) activity=$OPTARG ;;
+        m) watch=1 ;;
         *) usage ;;
     esac
 done
@@ -71,11 +74,31 @@ if cmp -s "${models[0]}" "$output/sg13g2_stdcell.v"; then
 fi
 models[0]=$output/sg13g2_stdcell.v
 
+# SRAM enables
+defines=()
+if [[ -n $watch ]]; then
+    mapfile -t srams < <(awk '$1 ~ /^RM_IHPSG13_1P_/ { print $2 }' "$netlist")
+    if (( ${#srams[@]} == 0 )); then
+        echo "scan_shift: error: no SRAM macro (RM_IHPSG13_1P_*) found in $netlist"
+        exit 2
+    fi
+    {
+        echo "localparam int SRAMS = ${#srams[@]};"
+        echo "wire   [SRAMS - 1:0] sram_enable;"
+        echo "string sram_name [SRAMS];"
+        for index in "${!srams[@]}"; do
+            echo "assign sram_enable[$index] = dut.${srams[$index]} .A_MEN;"
+            echo "initial sram_name[$index] = \"${srams[$index]#\\}\";"
+        done
+    } > "$output/sram_watch.svh"
+    defines=(-DSRAM_WATCH -I "$output")
+fi
+
 # The cell models print a "sorry" for every ifnone path, and those lines are
 # dropped.
 rm -f "$output/scan_shift.vvp"
 status=0
-iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$output/scan_shift.vvp" \
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s scan_shift_tb -o "$output/scan_shift.vvp" \
     tests/scan_shift_tb.sv "$netlist" tests/scan_shift_cells.v "${models[@]}" > "$output/iverilog.log" 2>&1 || status=$?
 grep -v "sorry: ifnone" "$output/iverilog.log" > "$output/compile.log" || true
 if [[ $status != 0 || ! -s $output/scan_shift.vvp ]]; then
@@ -91,10 +114,18 @@ vvp -n "$output/scan_shift.vvp" "${lengths[@]}" > "$output/simulation.log" 2>&1 
 grep -v "\$finish called" "$output/simulation.log" || true
 echo "log $output/simulation.log"
 
+failed=0
 if ! grep -q "^scan_shift: PASS" "$output/simulation.log"; then
     echo "scan_shift: FAILED, a chain does not shift its scan_in to its scan_out"
-    exit 1
+    failed=1
 fi
+if [[ -n $watch ]] && ! grep -q "^scan_shift: SRAM PASS" "$output/simulation.log"; then
+    first=$(sed -n '/^scan_shift: sram /{s/^scan_shift: sram \(.*\) A_MEN \(.\) in shift cycle \([0-9]*\)$/\1 has A_MEN \2 in shift cycle \3/p;q}' \
+        "$output/simulation.log")
+    echo "scan_shift: FAILED, SRAM ${first:-enables not watched}"
+    failed=1
+fi
+(( failed == 0 )) || exit 1
 [[ -n $activity ]] || exit 0
 
 # ----------------------------------------------------------------------------

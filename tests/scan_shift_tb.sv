@@ -187,4 +187,51 @@ module scan_shift_tb;
         $finish;
     end
 
+`ifdef SRAM_WATCH
+
+    // ------------------------------------------------------------------------
+    // SRAM enables in shift
+    // ------------------------------------------------------------------------
+
+    // sram_watch.svh is written from the netlist and holds SRAMS, sram_name
+    // and the A_MEN pin of every macro on sram_enable.
+    `include "sram_watch.svh"
+
+    int sram_first [SRAMS];
+    int sram_high  [SRAMS];
+    int shift_cycle = 0;
+    int sram_cycles = 0;
+
+    // A_MEN is sampled 1 ns before each falling edge, the point where the
+    // pattern loop counts its cycles, so the last cycle is sampled before
+    // $finish. An unknown A_MEN counts as enabled, because the macro may
+    // then read or write. The first cycle with A_MEN at 1 is reported too.
+    always @(posedge clk) begin
+        #(HALF_PERIOD - 1ns);
+        shift_cycle++;
+        if (scan_en === 1'b1) begin
+            sram_cycles++;
+            for (int sram = 0; sram < SRAMS; sram++) begin
+                if (sram_enable[sram] === 1'b0) continue;
+                if (sram_first[sram] != 0 && (sram_high[sram] != 0 || sram_enable[sram] !== 1'b1)) continue;
+                if (sram_first[sram] == 0) sram_first[sram] = shift_cycle;
+                if (sram_enable[sram] === 1'b1) sram_high[sram] = shift_cycle;
+                $display("scan_shift: sram %s A_MEN %b in shift cycle %0d",
+                         sram_name[sram], sram_enable[sram], shift_cycle);
+            end
+        end
+    end
+
+    final begin
+        int enabled;
+        enabled = 0;
+        for (int sram = 0; sram < SRAMS; sram++) if (sram_first[sram] != 0) enabled++;
+        $display("scan_shift: %0d SRAM macros watched over %0d shift cycles", SRAMS, sram_cycles);
+        if (sram_cycles == 0) $display("scan_shift: SRAM FAIL, no shift cycle watched");
+        else if (enabled == 0) $display("scan_shift: SRAM PASS, A_MEN low in every shift cycle");
+        else $display("scan_shift: SRAM FAIL, %0d of %0d macros enabled in shift", enabled, SRAMS);
+    end
+
+`endif
+
 endmodule
