@@ -32,7 +32,7 @@ FINAL_V       := $(BUILD_ROOT)/final/final.v
         early signoff-ci ci image clean FORCE check-loops check-loops-broken \
         loop-slack reset-xcheck reset-xcheck-broken cts route eco final gds signoff \
         signoff-checks scan-shift scan-shift-broken clock-balance clock-balance-broken views \
-        power-sources power-sources-broken scan-shift-sram-broken
+        power-sources power-sources-broken scan-shift-sram-broken clock-insertion-broken
 
 all: place
 
@@ -569,6 +569,7 @@ SCAN              := $(BUILD_ROOT)/scan_shift
 BALANCE_ODB       ?= $(CTS_ODB)
 BALANCE_SPEF_SLOW ?=
 BALANCE_SPEF_FAST ?=
+BALANCE_REFERENCE ?=
 BALANCE           := $(BUILD_ROOT)/clock_balance
 
 # SCAN_SRAM=1 also requires every SRAM disabled in shift. The option carries
@@ -607,8 +608,10 @@ scan-shift-sram-broken: $(SCAN_ODB)
 	@grep '^scan_shift: sram u_sram_tap.u_macro A_MEN 1 in shift cycle 1$$' $(SCAN)/sram_broken/run.log
 	@grep '^scan_shift: FAILED, SRAM ' $(SCAN)/sram_broken/run.log
 
+# BALANCE_REFERENCE names the clock-balance folder of an earlier build, whose
+# mean insertions this one must keep. It carries its own trailing space too.
 clock-balance: $(BALANCE_ODB)
-	scripts/clock_balance.sh -o $(BALANCE) \
+	scripts/clock_balance.sh -o $(BALANCE) $(if $(BALANCE_REFERENCE),-c $(BALANCE_REFERENCE) )\
 	    $(if $(BALANCE_SPEF_SLOW),-s $(BALANCE_SPEF_SLOW) -f $(BALANCE_SPEF_FAST)) $(BALANCE_ODB)
 
 # The check must reject a copy with four buffers on the aclk root.
@@ -619,6 +622,24 @@ clock-balance-broken: $(BALANCE_ODB)
 	@if scripts/clock_balance.sh -o $(BALANCE)/broken $(BALANCE)/broken/broken.odb \
 	    > $(BALANCE)/broken/run.log; then echo "clock_balance passed a delayed aclk root"; exit 1; fi
 	@grep 'clock_balance_ps\|FAILED' $(BALANCE)/broken/run.log
+
+# The insertion comparison must reject the same delayed aclk root against
+# the unbroken database. Both are measured on the placement estimate, since
+# the SPEF does not cover the added buffers. The reference may miss the
+# aclk balance limit, which clock-balance checks, so only its errors stop
+# the target.
+clock-insertion-broken: $(BALANCE_ODB)
+	@mkdir -p $(BALANCE)/insertion
+	BALANCE_ODB=$(BALANCE_ODB) BALANCE_BROKEN=$(BALANCE)/insertion/broken.odb \
+	    openroad -no_init -threads 1 -exit scripts/break_clock_balance.tcl > $(BALANCE)/insertion/break.log 2>&1 \
+	    || (tail -20 $(BALANCE)/insertion/break.log; exit 1)
+	scripts/clock_balance.sh -o $(BALANCE)/insertion/reference $(BALANCE_ODB) \
+	    > $(BALANCE)/insertion/reference.log || [ $$? = 1 ] || (tail -20 $(BALANCE)/insertion/reference.log; exit 1)
+	@if scripts/clock_balance.sh -o $(BALANCE)/insertion/broken -c $(BALANCE)/insertion/reference \
+	    $(BALANCE)/insertion/broken.odb > $(BALANCE)/insertion/run.log; then \
+	    echo "clock_balance passed an aclk insertion moved by four buffers"; exit 1; fi
+	@grep 'clock_insertion_ps' $(BALANCE)/insertion/run.log
+	@grep '^clock_balance: FAILED, aclk insertion is .* from the reference' $(BALANCE)/insertion/run.log
 
 # ------------------------------------------------------------------------------
 # IR-drop feed points
@@ -884,7 +905,7 @@ JD4_TARGETS := synth floorplan pdn place groute cts route eco final image check-
                check-floorplan-broken check-floorplan-final check-floorplan-final-broken check-loops \
                check-loops-broken loop-slack reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
                clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks \
-               scan-shift-sram-broken \
+               scan-shift-sram-broken clock-insertion-broken \
                views read-views read-views-broken read-views-antenna-broken read-views-derate-broken \
                read-views-power-broken read-views-shift-power-broken read-views-scan-broken
 

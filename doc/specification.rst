@@ -589,7 +589,10 @@ Check                            Content
                                  and with SCAN_SRAM=1 the A_MEN pin of every SRAM
                                  macro low in every shift cycle
 ``make clock-balance``           aclk's mean insertion within 100 ps of clk's, at the
-                                 slow and fast corners on the sign-off parasitics
+                                 slow and fast corners on the sign-off parasitics,
+                                 and with BALANCE_REFERENCE the mean insertion of
+                                 clk and of aclk within 50 ps of the reference
+                                 build's at both corners
 ``make power-sources``           the IR-drop feed points match the grid
 ``make read-views``              the hand-off views read back as the chip reads them
 ===============================  =====================================================
