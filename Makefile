@@ -444,12 +444,12 @@ early: $(PLACE_ODB)
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 
-# Every step runs, and any failure fails CI. The derivative's steps run
-# beside those of 1.0 and 1.1, each list in order.
+# Every step runs, and any failure fails CI. The steps of 2.0 and of 2.1
+# run beside those of 1.0 and 1.1, each list in order.
 ci:
-	$(MAKE) -k -j 2 --no-print-directory ci-main ci-jd4
+	$(MAKE) -k -j 3 --no-print-directory ci-main ci-jd4 ci-jd4lp
 
-.PHONY: ci-main ci-jd4
+.PHONY: ci-main ci-jd4 ci-jd4lp
 ci-main:
 	$(MAKE) -k -j 1 --no-print-directory signoff-ci eco-signoff-ci place early check-floorplan check-floorplan-broken \
 	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
@@ -458,6 +458,10 @@ ci-main:
 ci-jd4:
 	$(MAKE) -k -j 1 --no-print-directory jd4-signoff-ci jd4-place jd4-early jd4-check-floorplan \
 	    jd4-check-floorplan-broken jd4-power-sources
+
+ci-jd4lp:
+	$(MAKE) -k -j 1 --no-print-directory jd4lp-signoff-ci jd4lp-place jd4lp-early jd4lp-check-floorplan \
+	    jd4lp-power-sources
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -470,14 +474,36 @@ ECO_SIGNOFF_LOG := build/$(DESIGN)_eco/signoff.log
 SIGNOFF_JOBS    ?= 6
 RECORD          ?= 0
 
-# From a clean checkout every stage of 1.0 is built, and 1.0 is signed off
-# while the ECO of release 1.1 is built on it, with SIGNOFF_JOBS checks
-# beside the THREADS of the ECO. The command and the project's own checks
-# then run on both, even after a failure, and any failure fails the target.
-# The loop slack and the clock balance read the command's SPEF. With
-# RECORD=1 the command writes its figures of both to runs/signoff.csv.
+# From a clean checkout all four layouts are built and signed off in three
+# lines that run side by side, each at its own THREADS: 1.0 with release
+# 1.1, release 2.0, and release 2.1, whose sign-off waits for 2.0's clock
+# balance. The lines are separate make processes that run one job at a
+# time, and the logs of the first two are printed when they end. Every
+# command and check runs even after a failure, and any failure fails the
+# target. With RECORD=1 the command writes the figures of each layout to
+# runs/signoff.csv.
+SIGNOFF_LINES := build/signoff/lines
+
 signoff:
 	$(MAKE) --no-print-directory clean
+	@mkdir -p $(SIGNOFF_LINES)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-main > $(SIGNOFF_LINES)/main.log 2>&1 & main=$$!; \
+	$(MAKE) --no-print-directory jd4lp-final > $(SIGNOFF_LINES)/jd4lp_final.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory jd4-signoff || status=1; \
+	wait $$derivative || status=1; \
+	cat $(SIGNOFF_LINES)/jd4lp_final.log; \
+	$(MAKE) --no-print-directory jd4lp-signoff || status=1; \
+	wait $$main || status=1; \
+	cat $(SIGNOFF_LINES)/main.log; \
+	exit $$status
+
+.PHONY: signoff-main
+
+# 1.0 is signed off while the ECO of release 1.1 is built on it, with
+# SIGNOFF_JOBS checks beside the THREADS of the ECO. The loop slack and the
+# clock balance read the command's SPEF.
+signoff-main:
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
@@ -496,7 +522,6 @@ signoff:
 	slow=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
 	fast=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \
 	$(MAKE) -k --no-print-directory eco-checks ECO_SPEF_SLOW=$$slow ECO_SPEF_FAST=$$fast || status=1; \
-	$(MAKE) --no-print-directory jd4-signoff || status=1; \
 	exit $$status
 
 signoff-checks: check-floorplan check-floorplan-final check-floorplan-final-broken check-loops \
@@ -512,7 +537,7 @@ image: $(PLACE_ODB)
 	    -rd lefs=$(BUILD_ROOT)/place/lefs.txt -rd image=$(BUILD_ROOT)/place/layout.png
 
 clean:
-	rm -rf $(BUILD_ROOT) $(ECO_ROOT) build/$(DESIGN)4
+	rm -rf $(BUILD_ROOT) $(ECO_ROOT) build/$(DESIGN)4 build/$(DESIGN)4_lp
 
 # ------------------------------------------------------------------------------
 # Accumulator loops and reset
@@ -905,7 +930,7 @@ JD4_TARGETS := synth floorplan pdn place groute cts route eco final image check-
                check-floorplan-broken check-floorplan-final check-floorplan-final-broken check-loops \
                check-loops-broken loop-slack reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
                clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks \
-               scan-shift-sram-broken clock-insertion-broken \
+               scan-shift-sram-broken clock-insertion-broken power-split \
                views read-views read-views-broken read-views-antenna-broken read-views-derate-broken \
                read-views-power-broken read-views-shift-power-broken read-views-scan-broken
 
@@ -948,3 +973,97 @@ jd4-signoff: jd4-final
 	    LOOP_SPEF=$$slow SCAN_ODB=$(JD4_FINAL)/final.odb BALANCE_ODB=$(JD4_FINAL)/final.odb \
 	    BALANCE_SPEF_SLOW=$$slow BALANCE_SPEF_FAST=$$fast" || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Release 2.1: power recovery of the four-lane block, batumira_jd4-lp
+# ==============================================================================
+
+# Release 2.1 is built as 2.0 is, in a copy that carries the 2.0 patches and
+# two of its own: the RTL patch and the flow patch in jd4/. Its top level
+# keeps the name batumira_jd4, and only its build folder and sign-off name
+# differ. The clock balance of 2.0 in the same build is the reference for
+# its insertion.
+JD4LP         := $(JD4)_lp
+JD4LP_ROOT    := build/$(JD4LP)
+JD4LP_SRC     := $(JD4LP_ROOT)/src
+JD4LP_STAMPS  := $(JD4LP_ROOT)/stamps
+JD4LP_PATCHES := $(JD4_PATCHES) jd4/batumira_jd4_lp.patch jd4/flow_lp.patch
+JD4LP_SIGNOFF := signoff run signoff/$(JD4LP).toml
+JD4LP_SIGNOFF_OUT := build/signoff/$(JD4)-lp
+JD4LP_MAKE     = $(MAKE) --no-print-directory -C $(JD4LP_SRC) BUILD_ROOT=$(CURDIR)/$(JD4LP_ROOT) \
+                 SIGNOFF_RESULTS=$(CURDIR)/$(JD4LP_SIGNOFF_OUT) BALANCE_REFERENCE=$(CURDIR)/$(JD4_ROOT)/clock_balance \
+                 SCAN_SRAM=1
+JD4LP_ARGS    ?=
+
+.PHONY: jd4lp-src jd4lp-early jd4lp-signoff-ci jd4lp-signoff $(addprefix jd4lp-,$(JD4_TARGETS))
+
+$(JD4LP_STAMPS)/src.sha: $(JD4_FILES) $(JD4LP_PATCHES) FORCE
+	$(stamp)
+
+jd4lp-src: $(JD4LP_SRC)/patched
+$(JD4LP_SRC)/patched: $(JD4LP_STAMPS)/src.sha
+	rm -rf $(JD4LP_SRC)
+	@mkdir -p $(JD4LP_SRC)
+	cp -r $(JD4_COPY) $(JD4LP_SRC)/
+	@for patch in $(JD4LP_PATCHES); do patch -s -p1 -d $(JD4LP_SRC) < $$patch || exit 1; done
+	@touch $@
+
+$(addprefix jd4lp-,$(JD4_TARGETS)): jd4lp-%: $(JD4LP_SRC)/patched
+	$(JD4LP_MAKE) $* $(JD4LP_ARGS)
+
+jd4lp-early: jd4lp-place
+	$(JD4LP_SIGNOFF) --early $(JD4LP_ROOT)/place/place.odb
+
+jd4lp-signoff-ci: jd4lp-src
+	$(JD4LP_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(JD4)-lp.ci
+
+# The layout, its sign-off run and the project's own checks, as for 2.0. The
+# frozen pins and outline are those of the 2.0 layout in the same build.
+JD4LP_SIGNOFF_LOG := $(JD4LP_ROOT)/signoff.log
+JD4LP_FINAL       := $(CURDIR)/$(JD4LP_ROOT)/final
+
+jd4lp-signoff: jd4lp-final jd4-final
+	@status=0; \
+	$(JD4LP_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(JD4LP_SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    < /dev/null > $(JD4LP_SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -40 $(JD4LP_SIGNOFF_LOG); \
+	slow=$$(ls $(CURDIR)/$(JD4LP_SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1); \
+	fast=$$(ls $(CURDIR)/$(JD4LP_SIGNOFF_OUT)/parasitics/fast*.spef 2>/dev/null | head -1); \
+	$(MAKE) -k --no-print-directory jd4lp-signoff-checks jd4lp-scan-shift-sram-broken jd4lp-clock-insertion-broken \
+	    JD4LP_ARGS="LOOP_NETLIST=$(JD4LP_FINAL)/final.v LOOP_SPEF=$$slow SCAN_ODB=$(JD4LP_FINAL)/final.odb \
+	    BALANCE_ODB=$(JD4LP_FINAL)/final.odb BALANCE_SPEF_SLOW=$$slow BALANCE_SPEF_FAST=$$fast" || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Power by group, clock domain and module
+# ------------------------------------------------------------------------------
+
+# The workload power of any database of the block at the typical corner, on
+# the activity of a sign-off run, with the placement estimate or SPLIT_SPEF.
+# The clock nets take the rate of their root, scaled at each gate by the
+# share of cycles in which it is open.
+SPLIT_ODB     ?= $(CTS_ODB)
+SPLIT_RESULTS ?= $(SIGNOFF_RESULTS)
+SPLIT_SPEF    ?=
+SPLIT_OUTPUT  ?= $(BUILD_ROOT)/power_split
+
+.PHONY: power-split
+power-split: $(SPLIT_ODB)
+	@mkdir -p $(SPLIT_OUTPUT)
+	SPLIT_ODB=$(SPLIT_ODB) SPLIT_ACTIVITY=$(SPLIT_RESULTS)/activity/activity.tcl SPLIT_PORTS=$(SPLIT_RESULTS)/power/ports.sdc \
+	    SPLIT_SPEF=$(SPLIT_SPEF) SPLIT_OUTPUT=$(SPLIT_OUTPUT) openroad -no_init -threads 4 -exit scripts/power_split.tcl \
+	    > $(SPLIT_OUTPUT)/power_split.log 2>&1 || (tail -20 $(SPLIT_OUTPUT)/power_split.log; exit 1)
+	@cat $(SPLIT_OUTPUT)/power_split.rpt
+
+# ------------------------------------------------------------------------------
+# Load-enable duty of the register banks
+# ------------------------------------------------------------------------------
+
+# The workload run of the bench on the RTL of each four-lane release, with a
+# counter on every register bank's enable
+.PHONY: jd4-enable-duty jd4lp-enable-duty
+jd4-enable-duty: jd4-src
+	scripts/enable_duty.sh -j jd4/design.json -o $(JD4_ROOT)/enable_duty $(JD4_SRC)
+
+jd4lp-enable-duty: jd4lp-src
+	scripts/enable_duty.sh -j jd4/design_lp.json -o $(JD4LP_ROOT)/enable_duty $(JD4LP_SRC)
