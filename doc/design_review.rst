@@ -203,3 +203,44 @@ D4    The latency was quoted as 75 and 72, section 3 said both    low       The 
       bank macros are read every cycle in 1.0, and the                      1.0 reads one macro a cycle and the derivative both     at the slow corner and its workload power,
       derivative's view set was not described.                              (specification 12.1). The view set is that of 1.1.      run 13: setup +0.219 ns, 66.16 mW
 ====  ==========================================================  ========  ======================================================  ============================================  ========
+
+
+6 Release 2.1 Review
+====================
+
+The cases below held for release 2.1, the power recovery of
+``batumira_jd4`` as ``batumira_jd4-lp`` (specification section 13), as it
+was first described. Each is fixed in the specification and stays open
+until the release run covers it.
+
+====  ==========================================================  ========  ======================================================  ============================================  ========
+No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
+====  ==========================================================  ========  ======================================================  ============================================  ========
+P1    The port budgets count from the block's own mean clock      high      The mean insertion of clk and aclk at both corners      make signoff: 2.1's insertion against 2.0's   open
+      arrival and pass at any insertion, but the chip was timed             stays within 50 ps of 2.0's, brought back with delay    at both corners, failing beyond 50 ps
+      and balanced on the 2.0 models, whose arcs carry 2.0's                buffers at each root. The clock balance script's        (``clock-insertion-broken``); the 2.1 views
+      insertion. Smaller tree buffers and the new gate stages               figure stands beside 2.0's from the same make           read back at the three points
+      add about 0.4 ns at the slow corner and 0.2 ns at the                 signoff, and the integration notes state it
+      fast corner. dec_ext_* then leave 0.4 ns later, which                 (specification 13.1, 13.5).
+      cuts the decoder's 2.9 ns to 2.5 ns, and the chip loses
+      up to 0.2 ns of hold on dec_apr_* at fast. No check of
+      the 2.1 sign-off sees it.
+P2    A pending row keyed ``batumira_jd4`` also covers the        medium    Rows of 2.1 are keyed ``batumira_jd4-lp`` and 2.0       CI lock check on the 2.1 configuration; the   open
+      level ``batumira_jd4-lp``, so a miss of 2.1 would show                keeps nothing pending. The power goal stands in the     release run of each configuration with
+      as OPEN under a row of 2.0.                                           release's own configuration (specification 13.6).       nothing pending
+P3    The 0.5 ns SRAM lead is the difference between the SRAM     low       The lead is set again at the tree step from the         hold at fast in both modes and setup at       open
+      branch and the register branch below one split, and                   measured slack at both corners, as section 5 of the     slow; the leads at both corners and the SRAM
+      resizing moves both. If the SRAM branch gains 0.2 ns, the             specification sets it (specification 13.5).             hold-buffer count in the before-and-after
+      lead falls to 0.3 ns, each of about 576 macro inputs                                                                          table of the run record
+      needs 0.8 ns of data delay for the A_DIN hold of 1.05 ns,
+      and the read path loses 0.2 ns.
+P4    Port data banks load in 0.6 to 3.4% of cycles, so the       low       An enable comes from a register, or from a port with    placed and routed timing of every gate        open
+      gating rule takes them, but their enables come from                   at most a few gates after it. The lanes keep their      enable at slow; the power by group and
+      fe_tap_valid and other ports, which a rule of enables                 gates and the tree carries most of the target           domain, before and after, in the run record
+      from registers alone forbade. An enable at the 3.7 ns                 (specification 13.2, 13.3, 13.5).
+      input delay still has about 3.7 ns before a gate with
+      1.0 ns of subtree insertion. Nor was the change that
+      carries the target named. The lanes load in about 82% of
+      a slot's cycles, so about 10 mW of the clock network
+      must come mainly from the tree.
+====  ==========================================================  ========  ======================================================  ============================================  ========

@@ -599,7 +599,8 @@ Check                            Content
 
 Each check has a target that runs it on a damaged input and expects it to
 fail. The same checks run on the four-lane derivative as ``make
-jd4-TARGET`` (section 12.3). The design is one flat level, so flat timing across a hierarchy does
+jd4-TARGET`` (section 12.3) and on release 2.1 as ``make jd4lp-TARGET``
+(section 13.6). The design is one flat level, so flat timing across a hierarchy does
 not apply.
 
 The sign-off mutants check passes its bars in run 07 (commit 488186c)
@@ -1017,3 +1018,381 @@ those of section 6 of the integration notes under the cell name
 batumira_jd4, and the read-back held the models within 10 ps of the
 block at every port, in both modes, at both corners and at all three
 read-back points. The block's figures in that run equal those of run 13.
+
+13 Release 2.1: Power Recovery
+==============================
+
+13.1 Function and Targets
+-------------------------
+
+Release 2.1 is the four-lane block of section 12 with its workload power
+reduced, and it replaces the 2.0 macro in the chip with no change to the
+chip. Its sign-off name is ``batumira_jd4-lp`` and its top module is still
+``batumira_jd4``. Ports, pin shapes, pin order and outline are those of
+the 2.0 layout, and the function, the cycle figures of section 12.6 and
+every locked limit of ``batumira_jd4`` are unchanged. VERSION reads
+0x00020000 as in 2.0, because the function is the same and the locked
+bench checks that value. Software cannot tell the two releases apart,
+and the hand-off views identify them (integration notes, section 14).
+
+The targets of the release are listed below against the figures of the
+2.0 layout in run 14.
+
+====================================  ===========================  ===========================
+Figure                                Release 2.1                  Release 2.0 (run 14)
+====================================  ===========================  ===========================
+workload power, typical corner        at most 56.2 mW              66.16 mW
+scan shift power, 25 MHz, typical     at most 27.106 mW            27.106 mW
+SRAMs enabled while scan_en is high   none                         all eight
+mean insertion of clk, slow / fast    within 50 ps of 2.0's        2.196 / 0.973 ns
+mean insertion of aclk, slow / fast   within 50 ps of 2.0's        2.215 / 0.960 ns
+function, cycle figures, limits       as 2.0                       sections 12.1 to 12.7
+VERSION                               0x00020000                   0x00020000
+====================================  ===========================  ===========================
+
+The workload power is the sign-off command's figure at the typical corner
+on the unchanged bench, and 56.2 mW lies 15% below 2.0's 66.161 mW. The
+shift power rests on the release's own scan shift simulation, measured as
+section 6.3 of the integration notes describes. The insertion is the
+clock balance script's figure on the final database with the sign-off
+parasitics, and it is compared with the 2.0 layout of the same make
+signoff rather than with the figures of run 14.
+
+The insertion must hold because the chip was timed and balanced with the
+2.0 models, whose arcs carry that insertion. The block's own port budgets
+count from its mean clock arrival and would pass at any insertion, while
+a later clock at the ports would move the chip's timing of every
+interface.
+
+13.2 Power of Release 2.0
+-------------------------
+
+Every change of the release follows a measurement on the 2.0 layout, and
+the changes were taken in the order of their measured gain. Run 15 split
+the workload power of the 2.0 final database with ``make power-split`` on
+the typical SPEF of the sign-off command and the workload activity of the
+run-14 layout. Its total of 66.161 mW equals the sign-off figure. The
+split by group is below. The logic group includes the switching power of
+the register outputs, and the SRAM group holds the macros alone.
+
+==========================  ==========  ==========
+Group                       Power, mW   Share
+==========================  ==========  ==========
+tree buffers and gates      16.417      24.8%
+clock nets                  9.955       15.0%
+register internal           20.776      31.4%
+logic                       12.471      18.8%
+SRAMs                       6.529       9.9%
+leakage                     0.014       0.0%
+total                       66.161      100%
+==========================  ==========  ==========
+
+A clock domain is a clock port or a clock gate with the tree below it. Its
+power in the next table is that of its tree cells and clock nets plus the
+internal power of its registers, and its share of open cycles is the duty
+of the gate's enable on the workload.
+
+==========================  ==========  ==========  ==========  ==========
+Domain                      Flip-flops  Tree cells  Open        Power, mW
+==========================  ==========  ==========  ==========  ==========
+aclk                        200         56          1.000       1.156
+clk, ungated                1,308       367         1.000       15.724
+``g_lane[i].u_gate``, each  346 to 351  61 to 85    0.615       2.40 to 2.80
+``u_gate_builder``          1,359       379         0.865       15.956
+``u_gate_filter``           621         125         0.619       4.033
+==========================  ==========  ==========  ==========  ==========
+
+The split by module is below. A cell that is not a register, gate or
+macro counts with the named cell that it feeds.
+
+==========================  ==========
+Module                      Power, mW
+==========================  ==========
+clock tree                  26.373
+``u_builder``               11.755
+``g_lane[i].u_lane``, each  2.46 to 2.78
+``u_filter``                2.081
+``u_seq``                   1.137
+``u_dec``                   0.646
+``u_fe``                    0.266
+``u_regs``                  0.184
+top-level registers, logic  5.092
+SRAM wrappers               see below
+==========================  ==========
+
+The SRAM wrappers, with the share of workload cycles in which each macro's
+A_MEN is high, are below.
+
+==========================  ==========  ==========
+Wrapper                     A_MEN duty  Power, mW
+==========================  ==========  ==========
+``u_sram_tap``              0.447       2.030
+``u_sram_c0a``, ``c0b``     0.340       1.04 each
+``u_sram_c1a``, ``c1b``     0.284       0.74 each
+``u_sram_llr``              0.395       0.715
+``u_sram_mf0``              0.019       0.30
+``u_sram_mf1``              0.016       0.30
+==========================  ==========  ==========
+
+The clock network (tree cells, clock nets and register internal power)
+draws 47.1 mW of the 66.2 mW. The 2.0 tree holds 1,121 buffers, all of
+them sg13g2_buf_16 (704 leaf, 337 trunk, 64 split and 15 delay buffers
+and the SRAM root), and 74 dummy loads. The lane gates are open in 61.5%
+of the workload's cycles, and a slot of eight passes holds the lanes for
+8 x 8,448 of its 82,944 cycles, about 82%. Finer gating in the lanes
+would give little, so their gates stay as they are, and most of the
+10 mW to be recovered must come from the tree.
+
+13.3 Register Bank Gates
+------------------------
+
+The workload run of the bench on the 2.0 RTL (``make jd4-enable-duty``,
+151,355 clk cycles) counts the loads of every register bank. A bank's
+duty is its loads over the clk cycles of the run, or over the aclk cycles
+for the register file. Of the 94 banks of 16 flip-flops or more, those
+that load in less than about half of the cycles each get a clock gate in
+release 2.1, as listed below.
+
+====================  ======================================  ======  ======  ===========================  ======  ===========================
+Module                Bank                                    Copies  Flops   Enable                       Duty    Gate
+====================  ======================================  ======  ======  ===========================  ======  ===========================
+``u_builder``         tap words tap_i and tap_j, re and im    8       48      load_word[w]                 5.4%    ``g_word_gate[w]``
+``u_builder``         result_r0 and result_rp, re and im      1       48      stage 7 finish flag          0.68%   ``u_gate_result``
+``u_seq``             recent codes, scramble, noise, iter     1       95      commit taken at build start  0.02%   ``u_gate_recent``
+``u_seq``             bld_codes, bld_scramble                 1       80      build_go                     0.02%   ``u_gate_build``
+``u_seq``             slot_count                              1       16      finished                     0.02%   ``u_gate_count``
+``u_seq``             mf_re and mf_im words                   2       56      MF word w valid              1.28%   ``g_mf_word[w]``
+``u_fe``              even_symbol                             1       28      even symbol taken            0.93%   ``u_gate_even``
+``u_dec``             fifo_data entries                       5       24      write to entry e             0.5%    ``g_entry[e]``
+``u_dec``             dec_ext_data                            1       24      fifo_pop                     2.56%   ``u_gate_output``
+``u_regs``            w_data, w_strb                          1       36      W handshake                  0.04%   ``u_gate_write``
+``u_regs``            s_axi_rdata, r_slverr                   1       33      read_fire                    0.14%   ``u_gate_read``
+``g_lane[i].u_lane``  mf_hold_re, mf_hold_im                  4       28      first term of a group        1.28%   ``u_gate_hold``
+``u_filter``          noise_low, noise_high                   1       35      noise_phase                  5.1%    ``u_gate_noise``
+``u_filter``          divisor                                 2       16      take_denominator             2.56%   ``g_symbol[s].u_gate_divisor``
+``u_filter``          upper_1 to upper_3, divisor_triple      2       48      load                         2.56%   ``g_symbol[s].u_gate_load``
+``u_filter``          remainder, digit                        2       18      load or step                 17.9%   ``g_symbol[s].u_gate_step``
+``u_filter``          r_single, r_triple                      2       24      noise phase of the symbol    2.56%   ``g_symbol[s].u_gate_r``
+``u_filter``          llr_save_sum, llr_save_carry            1       54      llr_phase                    10.2%   ``u_gate_save``
+``u_filter``          llr_low_carry, llr_high_sum and carry   1       23      carry_phase                  10.2%   ``u_gate_carry``
+``u_filter``          ext_data                                1       24      shift_phase                  10.2%   ``u_gate_shift``
+====================  ======================================  ======  ======  ===========================  ======  ===========================
+
+The Flops column gives the flip-flops of one copy. The table adds 39
+gates in front of 1,436 flip-flops. Every gate is a ``jd_clock_gate``
+(sg13g2_slgcp_1) with scan_en on its test enable. Its enable is the
+bank's own load condition ORed with the inverted reset of its domain, so
+the gate is open during reset and the registers see the reset as in
+section 5. An enable comes from registers, or from a port through a few
+gates (the front end's symbol take, and the decoder interface's fifo_pop
+through dec_ext_ready). An enable from a front-end input arrives 3.7 ns
+into the cycle and still leaves about 3.7 ns before a gate whose subtree
+adds 1.0 ns of insertion. The registers behind a gate lose their load
+multiplexer.
+
+The accumulators keep their one-cycle loop with its load multiplexer
+(section 3.2). The banks that load in more than half of the cycles keep
+theirs too: the SRAM read registers, which load in every cycle, and the
+arithmetic of the builder and the lanes, which loads whenever its gate is
+open.
+
+13.4 SRAM Enables
+-----------------
+
+Each SRAM wrapper takes scan_en. A_MEN is the wrapper's request while
+scan_en is low, A_WEN is A_MEN with a write and A_REN is A_MEN without
+one. A shift therefore neither reads nor writes a macro, and with scan_en
+low every access is made as in 2.0.
+
+An LLR word holds the LLRs of an even term and of the odd term after it.
+In 2.0 the LLR SRAM was read in every cycle of a pass, and again in every
+cycle in which a group waited for credits. In 2.1 a word is read once, as
+its even term leaves the term stage, and the odd term takes the word that
+the macro still drives. Nothing else reads the macro during a pass, and a
+write (A_REN low) leaves its output as it was, so the word is still there
+one cycle later. The correlation, MF and tap macros already read only
+words that are used.
+
+The rules below hold at the macro pins.
+
+- Every access is a read or a write and never both, so A_WEN and A_REN
+  are never high together, and neither is high while A_MEN is low.
+- ``u_sram_llr`` is never read in two consecutive cycles.
+- The first pass of a slot reads no LLR.
+- A_MEN of every macro is low in every cycle in which scan_en is high.
+
+13.5 Clock Tree
+---------------
+
+The tree step of 2.0 (section 5) stays, with the changes below. The tree
+builder rebuffers the trunk every 400 um instead of every 200 um. In the
+first trials this removed 86 of 440 trunk buffers and brought the mean clk
+insertion at the slow corner from 2.13 to 1.85 ns before sizing.
+
+After the split of section 5, every tree and split buffer is sized,
+deepest first, to the smallest of sg13g2_buf_2, sg13g2_buf_4,
+sg13g2_buf_8 and sg13g2_buf_16 whose loads see no more slew at the slow
+corner than its target. A leaf drives register clock pins, which sign-off
+allows 150 ps at the typical corner, and its target is 130 ps. A trunk
+buffer drives long wires, and its target of 80 ps keeps the insertion
+short. Up to four rounds then step up any buffer whose loads went over
+the target after its driver shrank. The fanout limit of 8 stays. Each
+clock gate stands at the root of its registers' subtree, because the
+tree builder builds each gated subtree below its gate, and the gate is
+moved next to the first buffer of its subtree as in 2.0.
+
+The trials of run 15 on the 2.0 placement gave the powers below, on the
+placement estimate with the 2.0 workload activity.
+
+==================================================  ==========
+Tree                                                Power, mW
+==================================================  ==========
+every buffer sg13g2_buf_16, as in 2.0               65.21
+leaves sized to 130 ps                              56.33
+every buffer sized to 130 ps                        51.11
+400 um trunk, leaves sized to 130 ps                53.94
+400 um trunk, leaves to 130 ps, trunk to 80 ps      51.71
+==================================================  ==========
+
+Sizing the leaves alone added 43 ps to the mean insertion at the slow
+corner, and sizing every buffer to 130 ps added 715 ps. The tree of the
+last row, which the release uses, has a sized mean clk insertion of
+2.056 ns at the slow corner.
+
+The mean insertion of each clock is then brought back to 2.0's figure at
+the tree step, for the reason given in section 13.1. Buffers go in at the
+clock's root, each beside the root's load, and each is given whichever of
+sg13g2_buf_16, _8, _4, _2 and _1 leaves the mean nearest the target at the
+slow corner. A size whose loads would see more than 150 ps of slew is
+passed over. Buffers are added until the mean is within 15 ps of the
+target. The aclk root gets the rest of 2.0's aclk insertion in the same
+way, which replaces 2.0's rule of aclk within 50 ps of clk at the tree
+step. The check of aclk within 100 ps of clk in section 5 still applies.
+The insertion of 2.0 in run 14 is below in ns. The tree step's figures
+come from its own report on the placement estimate, and its slow figures
+are the targets of the root buffers. The final figures are the clock balance script's on
+the final database with the sign-off SPEF.
+
+==========  ==========  ==========  ==========  ==========
+Clock       Tree step   Tree step   Final       Final
+            slow        fast        slow        fast
+==========  ==========  ==========  ==========  ==========
+clk         2.210       0.928       2.196       0.973
+aclk        2.206       0.911       2.215       0.960
+==========  ==========  ==========  ==========  ==========
+
+The SRAM clock root is now placed before the clk root's delay buffers go
+in, so that they drive it too and the SRAM branches start from the same
+point as the register tree. The lead of each branch is then set as in
+section 5, to within 0.08 ns of 0.5 ns at the slow corner, and measured
+at both corners. The leads of 2.0 at the tree step are below (run 14),
+set with 2 to 8 delay buffers a branch.
+
+==========  ==========  ==========
+Macro       Lead slow   Lead fast
+==========  ==========  ==========
+c0a         0.476 ns    0.260 ns
+c0b         0.423 ns    0.240 ns
+c1a         0.542 ns    0.286 ns
+c1b         0.522 ns    0.261 ns
+llr         0.540 ns    0.284 ns
+mf0         0.505 ns    0.267 ns
+mf1         0.477 ns    0.250 ns
+tap         0.539 ns    0.280 ns
+==========  ==========  ==========
+
+The final insertion is measured by the clock balance script on the final
+database with the sign-off SPEF. make signoff builds the 2.0 layout in the
+same run, and ``clock_balance.sh -c`` compares the two and fails when the
+mean insertion of either clock at either corner lies more than 50 ps from
+2.0's.
+
+13.6 Sources and Sign-off
+-------------------------
+
+Release 2.1 is a sign-off level of its own, ``batumira_jd4-lp``,
+configured by signoff/batumira_jd4_lp.toml, which includes the locked
+limits of ``batumira_jd4``. make copies the project into
+build/batumira_jd4_lp/src, applies the patches of 2.0 (section 12.3) and
+then jd4/batumira_jd4_lp.patch (RTL) and jd4/flow_lp.patch (tree step),
+and ``make jd4lp-TARGET`` runs a target of the copy's Makefile. The 2.0 RTL
+and bench patches are locked, so 2.1 runs the 2.0 bench unchanged.
+Release 2.0 stays as it is and keeps building.
+
+The configuration's frozen table starts from the 2.0 final database and
+keeps its pins, their order and the outline. Placement, clock tree and
+routing are done again from the 2.0 floorplan, whose macro positions and
+power grid stay. The power goal of at most 56.2 mW stands in the
+release's own configuration, as the targets of release 1.1 stand in its
+own (section 11.3). A miss of 2.1 is listed as pending under the key
+``batumira_jd4-lp``, so that it cannot appear under a row of 2.0, and 2.0
+keeps nothing pending.
+
+``make jd4lp-signoff`` signs off the 2.1 layout with the 2.0 layout of the
+same build as its reference for the frozen pins and the insertion, and
+then runs the project's own checks on it with SCAN_SRAM=1 and
+BALANCE_REFERENCE set, together with the failing cases
+``scan-shift-sram-broken`` and ``clock-insertion-broken``.
+
+13.7 Verification
+-----------------
+
+The 2.0 bench runs unchanged on the 2.1 RTL and netlists. An extra
+testbench, tests/batumira_jd4_lp_tb.sv, is listed in the configuration
+as an extra bench of the sign-off command. It holds the 2.0 bench and
+watches the pins of the eight macros at every rising clk edge while the
+bench runs its own tests. It must fail in the cycle in which an access
+breaks a rule of section 13.4, and also when it has seen none of the
+accesses that its test must make, so that a broken probe cannot pass. The
+bench keeps scan_en low, so the scan rule is checked on the routed
+netlist.
+
+The checks added for 2.1 are below, and make signoff runs the first two
+on the 2.1 layout.
+
+=============================================  ==========================================  ==============================================
+Check                                          Content                                     Failing case
+=============================================  ==========================================  ==============================================
+``make scan-shift`` with SCAN_SRAM=1           A_MEN of every macro low in every shift     ``scan-shift-sram-broken`` ties A_MEN of
+                                               cycle of the routed netlist                 ``u_sram_tap`` to scan_en. The 2.0 layout
+                                                                                           fails, with all eight macros enabled in shift
+``make clock-balance`` with BALANCE_REFERENCE  mean insertion of clk and aclk at both      ``clock-insertion-broken``
+                                               corners within 50 ps of the reference
+                                               build's
+``make power-split``                           power by group, domain and module, a        none, since it judges nothing
+                                               measurement
+``make jd4lp-enable-duty``                     duty of every register bank on the          fails when the bench fails, seen on a copy
+                                               workload run, and ``make jd4-enable-duty``  with a damaged expected word
+                                               for 2.0
+=============================================  ==========================================  ==============================================
+
+The sign-off mutants check of ``batumira_jd4-lp`` passed on the 2.1 RTL
+with 26 of 30 mutants caught (86.7%) and 18 of 20 in control logic. Six
+further mutants were set aside and drawn again under the command's own
+rule, because each changed only an SRAM's idle pins, unused reads or scan
+mode. The survivors are below.
+
+=========================================  ==================================================================
+Survivor                                   Reason it survives
+=========================================  ==================================================================
+``g_lane[0]`` sum_im bit 0 inverted        as in section 12.6
+``g_lane[1]`` saturation compare, bit 3    round_re bit 3 inverted ahead of the compare with 8,191 moves the
+                                           product's saturation only for a rounded value within 8 of that
+                                           bound, and no bench run caught it
+u_sram_llr A_REN held high                 a write then also reads the written word back. Writes come only
+                                           while no pass reads, and each pass reads a word at its even term
+                                           before it uses it
+u_seq.filter_drain past zero               as in section 10
+u_seq.bank_state, bank 1 not freed         as in section 10
+u_seq.commit_guard never set               as in section 10
+=========================================  ==================================================================
+
+13.8 Results
+------------
+
+The figures of the 2.1 layout are given in the record of run 16, the
+release run, and in section 14 of the integration notes. They include
+the workload and shift power, the power by group and domain beside that
+of 2.0, the insertion of both clocks at both corners beside 2.0's from
+the same run, the SRAM leads and hold buffers, and the slack at both
+corners in both modes.
