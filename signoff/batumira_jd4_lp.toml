@@ -31,3 +31,12 @@ reason = "release 2.1 replaces the 2.0 macro in the chip, whose floorplan and ro
 [[goal]]
 figure = "power_mw"
 max    = 56.2
+
+# ------------------------------------------------------------------------------
+# SRAM enable rules under the bench's own runs
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "batumira_jd4_lp_tb"
+files    = ["build/batumira_jd4_lp/src/tb/batumira_jd_tb.sv", "tests/batumira_jd4_lp_tb.sv"]
+plusargs = ["+test=workload", "+test=p8", "+test=stalls"]
