@@ -1190,6 +1190,23 @@ into the cycle and still leaves about 3.7 ns before a gate whose subtree
 adds 1.0 ns of insertion. The registers behind a gate lose their load
 multiplexer.
 
+A bank inside the builder, the filter or a lane would sit behind two
+gates if its gate took the unit's gated clock. The tree builder balances
+every gated subtree against the rest, so in the first build with such
+nested gates the tree's mean clk insertion rose from 1.85 to 3.02 ns at
+the slow corner, and with that balance turned off the nested banks came
+0.5 to 0.9 ns after the mean. These banks' gates therefore take the free
+clock and the unit's own clock enable, ANDed with the bank's condition,
+so that each hangs from the top of the tree beside the unit's gate. A
+register behind such a gate is clocked exactly when both gates of the
+nested form would open it.
+
+The filter's queues of symbols and components are packed arrays in 2.1.
+Unpacked, they were inferred as memories, whose words synthesis may
+split differently from one netlist to the next, and the sign-off
+command's register comparison then paired register names of different
+bits.
+
 The accumulators keep their one-cycle loop with its load multiplexer
 (section 3.2). The banks that load in more than half of the cycles keep
 theirs too: the SRAM read registers, which load in every cycle, and the
@@ -1260,18 +1277,21 @@ last row, which the release uses, has a sized mean clk insertion of
 2.056 ns at the slow corner.
 
 The mean insertion of each clock is then brought back to 2.0's figure at
-the tree step, for the reason given in section 13.1. Buffers go in at the
-clock's root, each beside the root's load, and each is given whichever of
-sg13g2_buf_16, _8, _4, _2 and _1 leaves the mean nearest the target at the
-slow corner. A size whose loads would see more than 150 ps of slew is
-passed over. Buffers are added until the mean is within 15 ps of the
-target. The aclk root gets the rest of 2.0's aclk insertion in the same
-way, which replaces 2.0's rule of aclk within 50 ps of clk at the tree
-step. The check of aclk within 100 ps of clk in section 5 still applies.
-The insertion of 2.0 in run 14 is below in ns. The tree step's figures
-come from its own report on the placement estimate, and its slow figures
-are the targets of the root buffers. The final figures are the clock balance script's on
-the final database with the sign-off SPEF.
+the tree step, at both corners, for the reason given in section 13.1.
+Buffers go in at the clock's root, each beside the root's load, while the
+mean at the slow corner is more than 48 ps short, half of the smallest
+step. Each is given whichever of sg13g2_buf_16, _8, _4, _2 and _1 leaves
+the larger of the two corners' misses smallest, and once the chain
+stands every buffer in it is sized again in the same way. The sizes
+differ in their ratio of slow to fast delay, which is what brings both
+corners near 2.0's. A size whose loads would see more than 150 ps of
+slew is passed over. The aclk root gets the rest of 2.0's aclk insertion
+in the same way, which replaces 2.0's rule of aclk within 50 ps of clk at
+the tree step. The check of aclk within 100 ps of clk in section 5 still
+applies. The insertion of 2.0 in run 14 is below in ns. The tree step's
+figures come from its own report on the placement estimate and are the
+targets of the root buffers. The final figures are the clock balance
+script's on the final database with the sign-off SPEF.
 
 ==========  ==========  ==========  ==========  ==========
 Clock       Tree step   Tree step   Final       Final
