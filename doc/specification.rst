@@ -1251,7 +1251,7 @@ deepest first, to the smallest of sg13g2_buf_2, sg13g2_buf_4,
 sg13g2_buf_8 and sg13g2_buf_16 whose loads see no more slew at the slow
 corner than its target. A leaf drives register clock pins, which sign-off
 allows 150 ps at the typical corner, and its target is 130 ps. A trunk
-buffer drives long wires, and its target of 80 ps keeps the insertion
+buffer drives long wires, and its target of 50 ps keeps the insertion
 short. Up to four rounds then step up any buffer whose loads went over
 the target after its driver shrank. The fanout limit of 8 stays. Each
 clock gate stands at the root of its registers' subtree, because the
@@ -1273,8 +1273,10 @@ every buffer sized to 130 ps                        51.11
 
 Sizing the leaves alone added 43 ps to the mean insertion at the slow
 corner, and sizing every buffer to 130 ps added 715 ps. The tree of the
-last row, which the release uses, has a sized mean clk insertion of
-2.056 ns at the slow corner.
+last row has a sized mean clk insertion of 2.056 ns at the slow corner.
+With the bank gates of 2.1 on the 2.1 placement the same rule gave
+2.265 ns, 55 ps over 2.0's, which no root buffer can take back, so the
+release sizes the trunk to 50 ps, which gave 2.153 ns.
 
 The mean insertion of each clock is then brought back to 2.0's figure at
 the tree step, at both corners, for the reason given in section 13.1.
@@ -1282,7 +1284,8 @@ Buffers go in at the clock's root, each beside the root's load, while the
 mean at the slow corner is more than 48 ps short, half of the smallest
 step. Each is given whichever of sg13g2_buf_16, _8, _4, _2 and _1 leaves
 the larger of the two corners' misses smallest, and once the chain
-stands every buffer in it is sized again in the same way. The sizes
+stands every buffer in it, and the tree's own buffers that it drives,
+is sized again in the same way. The sizes
 differ in their ratio of slow to fast delay, which is what brings both
 corners near 2.0's. A size whose loads would see more than 150 ps of
 slew is passed over. The aclk root gets the rest of 2.0's aclk insertion

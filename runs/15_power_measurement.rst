@@ -102,9 +102,15 @@ added 0.7 ns of insertion, which no root delay can take back. The tree
 builder's trunk rebuffered every 400 um in place of 200 um kept 86 fewer
 trunk buffers and took the insertion down by 0.28 ns, so the trunk could
 then be sized to 80 ps and the tree still came out 0.15 ns short of 2.0's
-insertion, which the root buffers give back. The last row is the rule of
-release 2.1. The tree builder then added 382 dummy loads for its own
-balance, against 74 in 2.0. They take 1.5 mW and stay.
+insertion, which the root buffers give back. The tree builder then added
+382 dummy loads for its own balance, against 74 in 2.0. They take 1.5 mW
+and stay.
+
+The bank gates of release 2.1 changed the tree (section 4), and on the
+2.1 placement a trunk at 80 ps came 55 ps over 2.0's insertion after
+sizing (2.265 ns), with no way back by root delay. With the trunk at
+50 ps the sized tree came to 2.153 ns at slow, and with the trunk left
+at sg13g2_buf_16 to 2.135 ns. The release takes 50 ps.
 
 3 Failed Trials
 ===============
@@ -126,3 +132,27 @@ still on the port, the SRAM branches needed 14 to 19 delay buffers and
 their lead fell to 0.08 to 0.11 ns at the fast corner. The SRAM root now goes in
 before the root delay, so that its branches start behind it as the
 register tree does.
+
+4 Bank Gates
+============
+
+The first build with the 39 bank gates (commit 7b2d21c) hung the gates
+of the builder's, the filter's and the lanes' banks below their unit's
+gate. The tree builder balances every gated subtree against the rest,
+and its tree step reported a mean clk insertion of 3.02 ns at slow
+before sizing, against 1.85 ns without the bank gates, and 3.32 ns after
+it. With its balance of gated subtrees turned off the mean came to
+2.14 ns, but the nested banks were clocked 0.5 to 0.9 ns after it. In
+commit b7ee83a those gates take the free clock and the unit's own enable,
+so that every gate hangs from the top of the tree. The tree step then
+gave 2.05 ns before sizing, with the gated banks' means between 1.93 and
+2.73 ns.
+
+The sign-off run of the first layout of the release (trial 1, SRAM
+enables only, no bank gates) passed every check but one. Its register
+comparison failed on 134 registers of the filter's component queue. In
+that netlist synthesis had mapped the queue, an unpacked array, as two
+memory words, where 2.0's netlist had one, and the comparison paired
+names of different bits. The queues are packed arrays from commit
+b7ee83a. Its workload power was 53.635 mW, with setup +0.143 ns and hold
++0.020 ns at sign-off.
