@@ -930,7 +930,7 @@ JD4_TARGETS := synth floorplan pdn place groute cts route eco final image check-
                check-floorplan-broken check-floorplan-final check-floorplan-final-broken check-loops \
                check-loops-broken loop-slack reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
                clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks \
-               scan-shift-sram-broken clock-insertion-broken power-split \
+               scan-shift-sram-broken clock-insertion-broken power-split gate-enables gate-enables-broken \
                views read-views read-views-broken read-views-antenna-broken read-views-derate-broken \
                read-views-power-broken read-views-shift-power-broken read-views-scan-broken
 
@@ -1067,3 +1067,27 @@ jd4-enable-duty: jd4-src
 
 jd4lp-enable-duty: jd4lp-src
 	scripts/enable_duty.sh -j jd4/design_lp.json -o $(JD4LP_ROOT)/enable_duty $(JD4LP_SRC)
+
+# ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+
+# Setup slack of every gate's enable at the slow corner, on the sign-off SPEF
+# when GATE_SPEF names it. The check must reject the layout under a 2 ns clk.
+GATE_NETLIST ?= $(FINAL_V)
+GATE_SPEF    ?=
+GATES        := $(BUILD_ROOT)/gates
+
+.PHONY: gate-enables gate-enables-broken
+gate-enables: $(GATE_NETLIST)
+	GATE_NETLIST=$(GATE_NETLIST) GATE_SPEF=$(GATE_SPEF) GATE_REPORT=$(GATES)/gate_enables.rpt \
+	    sta -no_init -no_splash -threads 4 -exit scripts/gate_enables.tcl
+
+gate-enables-broken: $(GATE_NETLIST)
+	@mkdir -p $(GATES)/broken
+	sed 's/-period 8.138  -waveform {0 4.069}/-period 2.0 -waveform {0 1.0}/' constraints/func.sdc > $(GATES)/broken/func.sdc
+	@if cmp -s constraints/func.sdc $(GATES)/broken/func.sdc; then echo "no clk period found to change"; exit 1; fi
+	@if GATE_NETLIST=$(GATE_NETLIST) GATE_SPEF=$(GATE_SPEF) GATE_SDC=$(GATES)/broken/func.sdc \
+	    GATE_REPORT=$(GATES)/broken/gate_enables.rpt sta -no_init -no_splash -threads 4 -exit scripts/gate_enables.tcl \
+	    > $(GATES)/broken/run.log 2>&1; then echo "gate_enables passed a 2 ns clk"; exit 1; fi
+	@grep 'gate_enables: FAILED' $(GATES)/broken/run.log
