@@ -210,13 +210,15 @@ D4    The latency was quoted as 75 and 72, section 3 said both    low       The 
 
 The cases below held for release 2.1, the power recovery of
 ``batumira_jd4`` as ``batumira_jd4-lp`` (specification section 13), as it
-was first described. Each is fixed in the specification and stays open
-until the release run covers it.
+was first described. Each is fixed in the specification, and run 16
+covered each. P1 is missed in run 16, where 2.1's clk insertion came
+78 ps over 2.0's at the slow corner, and stands in signoff/pending
+(specification 13.8).
 
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
 ====  ==========================================================  ========  ======================================================  ============================================  ========
-P1    The port budgets count from the block's own mean clock      high      The mean insertion of clk and aclk at both corners      make signoff: 2.1's insertion against 2.0's   open
+P1    The port budgets count from the block's own mean clock      high      The mean insertion of clk and aclk at both corners      make signoff: 2.1's insertion against 2.0's   missed
       arrival and pass at any insertion, but the chip was timed             stays within 50 ps of 2.0's, brought back with delay    at both corners, failing beyond 50 ps
       and balanced on the 2.0 models, whose arcs carry 2.0's                buffers at each root. The clock balance script's        (``clock-insertion-broken``); the 2.1 views
       insertion. Smaller tree buffers and the new gate stages               figure stands beside 2.0's from the same make           read back at the three points
@@ -225,16 +227,16 @@ P1    The port budgets count from the block's own mean clock      high      The 
       cuts the decoder's 2.9 ns to 2.5 ns, and the chip loses
       up to 0.2 ns of hold on dec_apr_* at fast. No check of
       the 2.1 sign-off sees it.
-P2    A pending row keyed ``batumira_jd4`` also covers the        medium    Rows of 2.1 are keyed ``batumira_jd4-lp`` and 2.0       CI lock check on the 2.1 configuration; the   open
+P2    A pending row keyed ``batumira_jd4`` also covers the        medium    Rows of 2.1 are keyed ``batumira_jd4-lp`` and 2.0       CI lock check on the 2.1 configuration; the   passed
       level ``batumira_jd4-lp``, so a miss of 2.1 would show                keeps nothing pending. The power goal stands in the     release run of each configuration with
       as OPEN under a row of 2.0.                                           release's own configuration (specification 13.6).       nothing pending
-P3    The 0.5 ns SRAM lead is the difference between the SRAM     low       The lead is set again at the tree step from the         hold at fast in both modes and setup at       open
+P3    The 0.5 ns SRAM lead is the difference between the SRAM     low       The lead is set again at the tree step from the         hold at fast in both modes and setup at       passed
       branch and the register branch below one split, and                   measured slack at both corners, as section 5 of the     slow; the leads at both corners and the SRAM
       resizing moves both. If the SRAM branch gains 0.2 ns, the             specification sets it (specification 13.5).             hold-buffer count in the before-and-after
       lead falls to 0.3 ns, each of about 576 macro inputs                                                                          table of the run record
       needs 0.8 ns of data delay for the A_DIN hold of 1.05 ns,
       and the read path loses 0.2 ns.
-P4    Port data banks load in 0.6 to 3.4% of cycles, so the       low       An enable comes from a register, or from a port with    placed and routed timing of every gate        open
+P4    Port data banks load in 0.6 to 3.4% of cycles, so the       low       An enable comes from a register, or from a port with    placed and routed timing of every gate        passed
       gating rule takes them, but their enables come from                   at most a few gates after it. The lanes keep their      enable at slow; the power by group and
       fe_tap_valid and other ports, which a rule of enables                 gates and the tree carries most of the target           domain, before and after, in the run record
       from registers alone forbade. An enable at the 3.7 ns                 (specification 13.2, 13.3, 13.5).

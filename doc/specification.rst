@@ -1389,22 +1389,16 @@ Check                                          Content                          
                                                for 2.0
 =============================================  ==========================================  ==============================================
 
-The sign-off mutants check of ``batumira_jd4-lp`` passed on the 2.1 RTL
-with 26 of 30 mutants caught (86.7%) and 18 of 20 in control logic. Six
-further mutants were set aside and drawn again under the command's own
-rule, because each changed only an SRAM's idle pins, unused reads or scan
-mode. The survivors are below.
+The sign-off mutants check of ``batumira_jd4-lp`` passed in run 16 with
+29 of 30 mutants caught (96.7%) and 18 of 20 in control logic (90%), and
+with 28 of 30 (93.3%) by the 2.0 bench alone, which is what binds at a
+release. The extra bench caught the LLR macro's A_REN held high, a write
+that also reads the word back, which no port shows. The survivors are
+below.
 
 =========================================  ==================================================================
 Survivor                                   Reason it survives
 =========================================  ==================================================================
-``g_lane[0]`` sum_im bit 0 inverted        as in section 12.6
-``g_lane[1]`` saturation compare, bit 3    round_re bit 3 inverted ahead of the compare with 8,191 moves the
-                                           product's saturation only for a rounded value within 8 of that
-                                           bound, and no bench run caught it
-u_sram_llr A_REN held high                 a write then also reads the written word back. Writes come only
-                                           while no pass reads, and each pass reads a word at its even term
-                                           before it uses it
 u_seq.filter_drain past zero               as in section 10
 u_seq.bank_state, bank 1 not freed         as in section 10
 u_seq.commit_guard never set               as in section 10
@@ -1413,9 +1407,18 @@ u_seq.commit_guard never set               as in section 10
 13.8 Results
 ------------
 
-The figures of the 2.1 layout are given in the record of run 16, the
-release run, and in section 14 of the integration notes. They include
-the workload and shift power, the power by group and domain beside that
-of 2.0, the insertion of both clocks at both corners beside 2.0's from
-the same run, the SRAM leads and hold buffers, and the slack at both
-corners in both modes.
+Run 16 built 2.1 beside 1.0, 1.1 and 2.0. Its workload power at the
+typical corner is 48.235 mW, 27% below 2.0's 66.161 mW, and no SRAM is
+enabled in shift. It passed every check of the sign-off command but one
+setup path in func at the slow corner (-0.072 ns, u_builder's
+rp_im_carry[10]), which the eco rounds after the first, limited to sizing
+in 2.1, left. Its mean insertion came to clk 2.274 and 1.005 ns and aclk
+2.166 and 0.955 ns at slow and fast, against 2.0's 2.196, 0.973, 2.215
+and 0.960 ns: clk 78 ps over at slow, where 50 ps is allowed. Between two
+builds of the same tree the placement estimate at the tree step read 16
+and 84 ps over the extracted clk figure, so the tree step cannot hold the
+insertion to 50 ps. It has to be set on the extracted block in the eco
+rounds, as section 5 does for aclk against clk. Until then 2.1 is not
+signed off, and its misses stand in signoff/pending. The record of run 16
+gives the table before and after, and section 14 of the integration
+notes the figures for the chip.

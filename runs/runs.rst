@@ -52,6 +52,12 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 14    8be7fa8, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
 14    8be7fa8, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
 14    8be7fa8, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
+15    trial, 2.1           sign-off      +0.143     0.000       +0.020     0         0      49,317        0.758
+16    facf515, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
+16    facf515, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
+16    facf515, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
+16    bedf421, 2.1         clock tree    -0.195     -0.858      +0.024     --        --     --            --
+16    bedf421, 2.1         sign-off      -0.072     -0.072      +0.030     0         0      47,253        0.742
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -78,3 +84,10 @@ Run 14 is the release run of 2.0 and of views revision 1.1.2. A clean
 ``make signoff RECORD=1`` of commit 8be7fa8 rebuilt all three layouts with
 the figures of runs 11 and 13, and the views of each were written and read
 back at three driver and load points.
+
+Run 15 measured the power of 2.0 and tried the tree of release 2.1. Its
+row is the sign-off run of the first 2.1 layout (SRAM enables only), whose
+register comparison failed on the filter's queue names. Run 16 is the
+release run of 2.1, which rebuilt 1.0, 1.1 and 2.0 with run 14's figures.
+Its 2.1 rows are the layout of commit bedf421, whose eco stage ran again in
+the same clone (runs/16_release_2_1.rst).
