@@ -69,6 +69,13 @@ step to within 50 ps. It has to be set on the extracted block, in the
 eco rounds, as 2.0 sets aclk against clk there. That third attempt was
 not made.
 
+The placed 2.1 layout (make jd4lp-image) keeps 2.0's floorplan: the
+eight SRAMs, the lane field between the correlation rows and the notch
+at the upper right.
+
+.. image:: 16_placement_2_1.png
+   :width: 600
+
 2 Before and After
 ==================
 
