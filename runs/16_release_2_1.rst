@@ -170,4 +170,12 @@ runs, since each layout has over 10,000 cells.
 ``make jd4lp-views`` wrote the views of 2.1 in the same clone. Their power
 figures by corner and mode are in section 14 of the integration notes:
 48.235 mW in func and 22.084 mW in shift at the typical corner, against
-66.161 and 27.106 mW for 2.0.
+66.161 and 27.106 mW for 2.0. ``make jd4lp-read-views`` then read them
+back as the chip does, at the nominal, weak and between points, and
+passed: every port check of both modes at both corners lies within 10 ps
+of the block at each point, the power of every model within 0.01% of the
+block's, with equal leakage. Each of the six failing cases (abstract pin,
+antenna entry, derate, power, shift power, scan pin) was rejected.
+
+``signoff run --release`` on 2.1 gave SIGNOFF FAIL with 30 passed and
+slack failed, as it must while its setup miss stands.
