@@ -50,16 +50,16 @@ batumira_jd4-lp,bench_apr_to_ext_cycles,75
 batumira_jd4-lp,bench_cycles_per_group,48
 batumira_jd4-lp,bench_cycles_per_pass,8448
 batumira_jd4-lp,bench_slot_cycles_iter8,82939
-batumira_jd4-lp,cell_area_um2,741602
+batumira_jd4-lp,cell_area_um2,741338
 batumira_jd4-lp,core_area_um2,4.06692e+06
 batumira_jd4-lp,die_area_um2,4.1014e+06
-batumira_jd4-lp,excepted_endpoints,434
+batumira_jd4-lp,excepted_endpoints,438
 batumira_jd4-lp,exceptions,8
-batumira_jd4-lp,hold_slack_ns,0.029697
+batumira_jd4-lp,hold_slack_ns,0.033589
 batumira_jd4-lp,max_delays_ns,24
 batumira_jd4-lp,period_ns,8.138
-batumira_jd4-lp,power_mw,48.2353
-batumira_jd4-lp,setup_slack_ns,-0.071839
+batumira_jd4-lp,power_mw,48.2066
+batumira_jd4-lp,setup_slack_ns,0.071862
 batumira_jd4-lp,synth_cells,34449
-batumira_jd4-lp,timed_endpoints,20478
-batumira_jd4-lp,wire_length_um,2.81615e+06
+batumira_jd4-lp,timed_endpoints,20480
+batumira_jd4-lp,wire_length_um,2.81256e+06
