@@ -58,6 +58,13 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 16    facf515, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
 16    bedf421, 2.1         clock tree    -0.195     -0.858      +0.024     --        --     --            --
 16    bedf421, 2.1         sign-off      -0.072     -0.072      +0.030     0         0      47,253        0.742
+17    trial, 2.1           eco           +0.072     0.000       +0.033     --        0      --            --
+17    0570c97, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
+17    0570c97, 1.1 ECO     sign-off      +0.159     0.000       +0.031     0         0      38,026        0.619
+17    0570c97, 4 lanes     sign-off      +0.219     0.000       +0.028     0         0      49,156        0.786
+17    0570c97, 2.1         clock tree    -0.195     -0.858      +0.026     --        --     --            --
+17    0570c97, 2.1         eco           +0.072     0.000       +0.034     --        0      --            --
+17    0570c97, 2.1         sign-off      +0.072     0.000       +0.034     0         0      47,245        0.741
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -90,4 +97,8 @@ row is the sign-off run of the first 2.1 layout (SRAM enables only), whose
 register comparison failed on the filter's queue names. Run 16 is the
 release run of 2.1, which rebuilt 1.0, 1.1 and 2.0 with run 14's figures.
 Its 2.1 rows are the layout of commit bedf421, whose eco stage ran again in
-the same clone (runs/16_release_2_1.rst).
+the same clone (runs/16_release_2_1.rst). Run 17 set 2.1's insertion in
+the eco rounds: its trial row is the eco report of that flow on run 16's
+placed database, and its release rows a clean ``make signoff RECORD=1``
+of commit 0570c97, which rebuilt 1.0, 1.1 and 2.0 with run 14's figures
+and signed off 2.1.
