@@ -211,14 +211,15 @@ D4    The latency was quoted as 75 and 72, section 3 said both    low       The 
 The cases below held for release 2.1, the power recovery of
 ``batumira_jd4`` as ``batumira_jd4-lp`` (specification section 13), as it
 was first described. Each is fixed in the specification, and run 16
-covered each. P1 is missed in run 16, where 2.1's clk insertion came
-78 ps over 2.0's at the slow corner, and stands in signoff/pending
-(specification 13.8).
+covered each. P1 was missed in run 16, where 2.1's clk insertion came
+78 ps over 2.0's at the slow corner, and passed in run 17, where the eco
+rounds set the insertion on the extracted block (specification 13.5 and
+13.8).
 
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
 ====  ==========================================================  ========  ======================================================  ============================================  ========
-P1    The port budgets count from the block's own mean clock      high      The mean insertion of clk and aclk at both corners      make signoff: 2.1's insertion against 2.0's   missed
+P1    The port budgets count from the block's own mean clock      high      The mean insertion of clk and aclk at both corners      make signoff: 2.1's insertion against 2.0's   passed
       arrival and pass at any insertion, but the chip was timed             stays within 50 ps of 2.0's, brought back with delay    at both corners, failing beyond 50 ps
       and balanced on the 2.0 models, whose arcs carry 2.0's                buffers at each root. The clock balance script's        (``clock-insertion-broken``); the 2.1 views
       insertion. Smaller tree buffers and the new gate stages               figure stands beside 2.0's from the same make           read back at the three points

@@ -944,15 +944,14 @@ fast_1p32V_m40C      shift   34.022      32.891      1.100       0.0310
 Release 2.1 (sign-off name ``batumira_jd4-lp``, specification section 13)
 is the four-lane macro of release 2.0 with its workload power recovered.
 It is meant to replace the 2.0 macro in the chip without a new floorplan
-or clock balance, and run 16 meets that except for the clock insertion
-(section 14.2). The macro, GDS cell and top module keep the name
-``batumira_jd4``, and the ports, pin shapes, pin order, outline,
-abstract and supply shapes are those of 2.0, which the sign-off
-command's frozen check holds against the 2.0 layout of the same build.
-Its views are built by ``make jd4lp-views`` with the generators of 2.0
-and read back by ``make jd4lp-read-views`` and its failing cases, under
-the file names of 2.0 in build/batumira_jd4_lp/views. Sections 6, 7 and
-12.3 hold for them, with the figures below.
+or clock balance, and run 17 meets that (section 14.2). The macro, GDS
+cell and top module keep the name ``batumira_jd4``, and the ports, pin
+shapes, pin order, outline, abstract and supply shapes are those of 2.0,
+which the sign-off command's frozen check holds against the 2.0 layout of
+the same build. Its views are built by ``make jd4lp-views`` with the
+generators of 2.0 and read back by ``make jd4lp-read-views`` and its
+failing cases, under the file names of 2.0 in build/batumira_jd4_lp/views.
+Sections 6, 7 and 12.3 hold for them, with the figures below.
 
 14.1 For Chip Software and the Decoder
 --------------------------------------
@@ -964,45 +963,43 @@ function is the same bit for bit.
 14.2 For Chip Integration
 -------------------------
 
-The chip's floorplan, power grid, routing to the pins and clock balance
-of 2.0 are meant to stay, which needs the mean clock insertion of 2.1
-held to within 50 ps of 2.0's. The figures below come from the clock
-balance script on each layout's final database with the sign-off SPEF,
-both built in run 16. clk comes 78 ps later than 2.0's at the slow
-corner, so release 2.1 is not signed off and is not yet a drop-in
-replacement: a chip that takes its run-16 views must time its decoder
-and front-end interfaces with them, where dec_ext_* leave up to 78 ps
-later and dec_apr_* need up to 32 ps more hold at the fast corner than
-with 2.0's.
+The chip's floorplan, power grid, routing to the pins and clock balance of
+2.0 stay, which needs the mean clock insertion of 2.1 held to within 50 ps
+of 2.0's. The figures below come from the clock balance script on each
+layout's final database with the sign-off SPEF, both built in run 17. Each
+clock's ports move by its difference against 2.0's views: at most 19 ps,
+inside the 50 ps allowed. Run 16's layout, whose clk came 78 ps late at
+slow, is replaced by this one.
 
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 Clock      2.0 slow    2.1 slow    Difference  2.0 fast    2.1 fast    Difference
 =========  ==========  ==========  ==========  ==========  ==========  ==========
-clk        2.196       2.274       +78 ps      0.973       1.005       +32 ps
-aclk       2.215       2.166       -49 ps      0.960       0.955       -5 ps
+clk        2.196       2.194       -2 ps       0.973       0.983       +10 ps
+aclk       2.215       2.214       -1 ps       0.960       0.979       +19 ps
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The timing models are new, since the clock tree and the placement inside
 the macro are new, and the chip must time with the 2.1 Liberty files.
-The read-back of section 7 passed on them in run 16, with every port
-check within 10 ps of the block at the three driver and load points. No SRAM is enabled while scan_en is
-high, so a shift neither reads nor writes the macros and their contents
+The read-back of section 7 passed on them in run 17, with every port check
+within 10 ps of the block at the three driver and load points, and
+rejected each of its six failing cases. No SRAM is enabled while scan_en
+is high, so a shift neither reads nor writes the macros and their contents
 outlast a scan test, where 2.0 read and wrote them in every shift cycle.
 
 14.3 Figures
 ------------
 
-The layout's figures are below, from run 16. 2.1 misses one setup path
-by 0.072 ns at the slow corner.
+The layout's figures are below, from run 17, whose 2.0 layout equals
+run 14's and run 16's.
 
 ====================================  =========================  =========================
-Figure                                batumira_jd4 (run 16)      batumira_jd4-lp (run 16)
+Figure                                batumira_jd4 (run 17)      batumira_jd4-lp (run 17)
 ====================================  =========================  =========================
-setup WNS, func, slow                 +0.219 ns                  -0.072 ns
-hold WNS, func and shift, fast        +0.028 ns                  +0.030 ns
-setup WNS, shift, slow                +3.191 ns                  +3.197 ns
-static IR drop, VDD / VSS             0.108% / 0.171%            at most 0.123%
-cells                                 49,156                     47,253
+setup WNS, func, slow                 +0.219 ns                  +0.072 ns
+hold WNS, func and shift, fast        +0.028 ns                  +0.034 ns
+setup WNS, shift, slow                +3.191 ns                  +3.194 ns
+static IR drop, VDD / VSS             0.108% / 0.171%            0.110% / 0.101%
+cells                                 49,156                     47,245
 clock gates                           6                          45
 ====================================  =========================  =========================
 
@@ -1013,16 +1010,16 @@ shift simulation at 25 MHz (section 6.3), and all are estimates.
 ===================  ======  ==========  ==========  ==========  ==========
 Corner               Mode    Total       clk         aclk        Leakage
 ===================  ======  ==========  ==========  ==========  ==========
-slow_1p08V_125C      func    39.620      38.988      0.571       0.0616
-typ_1p20V_25C        func    48.235      47.514      0.708       0.0126
-fast_1p32V_m40C      func    59.435      58.546      0.861       0.0288
-slow_1p08V_125C      shift   18.293      17.527      0.703       0.0627
-typ_1p20V_25C        shift   22.084      21.235      0.836       0.0128
-fast_1p32V_m40C      shift   27.662      26.629      1.004       0.0289
+slow_1p08V_125C      func    39.599      38.967      0.570       0.0616
+typ_1p20V_25C        func    48.207      47.486      0.708       0.0126
+fast_1p32V_m40C      func    59.392      58.503      0.860       0.0288
+slow_1p08V_125C      shift   18.291      17.524      0.704       0.0627
+typ_1p20V_25C        shift   22.082      21.231      0.838       0.0128
+fast_1p32V_m40C      shift   27.659      26.624      1.006       0.0289
 ===================  ======  ==========  ==========  ==========  ==========
 
 Against 2.0 the workload power at the typical corner falls from 66.161
-to 48.235 mW, and the shift power from 27.106 to 22.084 mW.
+to 48.207 mW, and the shift power from 27.106 to 22.082 mW (run 17).
 
 15 Repository
 =============

@@ -1278,23 +1278,50 @@ With the bank gates of 2.1 on the 2.1 placement the same rule gave
 2.265 ns, 55 ps over 2.0's, which no root buffer can take back, so the
 release sizes the trunk to 50 ps, which gave 2.153 ns.
 
-The mean insertion of each clock is then brought back to 2.0's figure at
-the tree step, at both corners, for the reason given in section 13.1.
-Buffers go in at the clock's root, each beside the root's load, while the
-mean at the slow corner is more than 48 ps short, half of the smallest
-step. Each is given whichever of sg13g2_buf_16, _8, _4, _2 and _1 leaves
-the larger of the two corners' misses smallest, and once the chain
-stands every buffer in it, and the tree's own buffers that it drives,
-is sized again in the same way. The sizes
-differ in their ratio of slow to fast delay, which is what brings both
-corners near 2.0's. A size whose loads would see more than 150 ps of
-slew is passed over. The aclk root gets the rest of 2.0's aclk insertion
-in the same way, which replaces 2.0's rule of aclk within 50 ps of clk at
-the tree step. The check of aclk within 100 ps of clk in section 5 still
+The mean insertion of each clock is then brought back to 2.0's figure
+at both corners, for the reason given in section 13.1, in two steps.
+
+The tree step aims below 2.0's figure. Between builds of the same tree,
+its placement estimate read clk 16 to 84 ps over the extracted figure at
+the slow corner, and up to 37 ps under it at the fast corner (runs 16 and
+17), so it cannot hold the insertion to 50 ps. Its targets are clk 2.140
+and 0.905 ns and aclk 2.090 and 0.850 ns at slow and fast, below 2.0's by
+more than those offsets. Buffers go in at the clock's root, each beside
+the root's load, while the mean at the slow corner is more than 48 ps
+short of the target. Each is given whichever of sg13g2_buf_16, _8, _4, _2
+and _1 leaves the larger of the two corners' misses smallest, and once the
+chain stands every buffer in it, and the tree's own buffers that it
+drives, is sized again in the same way. A size whose loads would see more
+than 150 ps of slew is passed over.
+
+The eco rounds then set the insertion on the extracted block, where it is
+measured as the clock balance script measures it. Each round at the slow
+corner first runs two sessions of its own, one a corner, on the round's
+database and SPEF. Each measures the mean insertion of clk and aclk and
+the change of it that each single change of the clock's root chain gives:
+the first, the last and the next-to-last chain buffer resized to
+sg13g2_buf_2, _4, _8 or _16, and a buffer of each of those sizes added
+ahead of the last chain buffer, where it drives one buffer input. The
+round then takes, for each clock, the set of those changes (a size for
+each of the three chain buffers and up to three added buffers) whose
+summed changes leave the larger of the two corners' misses of 2.0's
+figure smallest, counting 2 ps a change. It makes them when the present
+miss is over 20 ps and the set takes it down by 10 ps or more. A change
+whose buffer's loads would see more than 150 ps of slew at the slow corner
+is left out. A clock whose port drives its tree directly, with no root
+chain, first gets a root buffer of sg13g2_buf_16 beside the port's
+nearest load, since a buffer added there takes over the port's wire, and
+the next slow round measures from that chain. No buffer is taken out,
+because a removal broke the incremental global route (GRT-0703, run 16).
+2.1 has five eco rounds (slow, fast, slow, fast, slow), two more than
+2.0, so that a root buffer that the third round adds is followed by a hold
+round and a last slow round. The aclk root takes 2.0's aclk insertion in
+the same way, which replaces 2.0's rule of aclk within 50 ps of clk at the
+tree step. The check of aclk within 100 ps of clk in section 5 still
 applies. The insertion of 2.0 in run 14 is below in ns. The tree step's
-figures come from its own report on the placement estimate and are the
-targets of the root buffers. The final figures are the clock balance
-script's on the final database with the sign-off SPEF.
+figures come from its own report on the placement estimate. The final
+figures are the clock balance script's on the final database with the
+sign-off SPEF, and are the targets of the eco rounds.
 
 ==========  ==========  ==========  ==========  ==========
 Clock       Tree step   Tree step   Final       Final
@@ -1329,6 +1356,17 @@ database with the sign-off SPEF. make signoff builds the 2.0 layout in the
 same run, and ``clock_balance.sh -c`` compares the two and fails when the
 mean insertion of either clock at either corner lies more than 50 ps from
 2.0's.
+
+Timing repair in 2.1's eco rounds after the first sizes and swaps pins
+only, without buffering, buffer removal or gate cloning, since those met
+nets whose incremental global route had lost pins (RSZ-0074, run 16). A
+net on a path that misses setup at the start of a slow round gets a
+buffer beside its driver for its loads more than 150 um away, as a pin
+over a slew or load limit does. In run 16 sizing alone left an o21ai_1
+that drove 119 fF to u_builder's rp_im_carry[10] 0.072 ns short. In run
+17 that path missed at no round's start, and the rule put four buffers
+on the one that did, from map_select_odd_reg to g_lane[0]'s variance[5]
+(-0.148 ns), after which no path missed.
 
 13.6 Sources and Sign-off
 -------------------------
@@ -1389,9 +1427,9 @@ Check                                          Content                          
                                                for 2.0
 =============================================  ==========================================  ==============================================
 
-The sign-off mutants check of ``batumira_jd4-lp`` passed in run 16 with
-29 of 30 mutants caught (96.7%) and 18 of 20 in control logic (90%), and
-with 28 of 30 (93.3%) by the 2.0 bench alone, which is what binds at a
+The sign-off mutants check of ``batumira_jd4-lp`` passed in runs 16 and 17
+with 29 of 30 mutants caught (96.7%) and 18 of 20 in control logic (90%),
+and with 28 of 30 (93.3%) by the 2.0 bench alone, which is what binds at a
 release. The extra bench caught the LLR macro's A_REN held high, a write
 that also reads the word back, which no port shows. The survivors are
 below.
@@ -1407,18 +1445,18 @@ u_seq.commit_guard never set               as in section 10
 13.8 Results
 ------------
 
-Run 16 built 2.1 beside 1.0, 1.1 and 2.0. Its workload power at the
-typical corner is 48.235 mW, 27% below 2.0's 66.161 mW, and no SRAM is
-enabled in shift. It passed every check of the sign-off command but one
-setup path in func at the slow corner (-0.072 ns, u_builder's
-rp_im_carry[10]), which the eco rounds after the first, limited to sizing
-in 2.1, left. Its mean insertion came to clk 2.274 and 1.005 ns and aclk
-2.166 and 0.955 ns at slow and fast, against 2.0's 2.196, 0.973, 2.215
-and 0.960 ns: clk 78 ps over at slow, where 50 ps is allowed. Between two
-builds of the same tree the placement estimate at the tree step read 16
-and 84 ps over the extracted clk figure, so the tree step cannot hold the
-insertion to 50 ps. It has to be set on the extracted block in the eco
-rounds, as section 5 does for aclk against clk. Until then 2.1 is not
-signed off, and its misses stand in signoff/pending. The record of run 16
-gives the table before and after, and section 14 of the integration
-notes the figures for the chip.
+Run 16 built 2.1 with its insertion set at the tree step. Its clk came
+78 ps over 2.0's at the slow corner, because the placement estimate at
+the tree step read 16 and 84 ps over the extracted figure between two
+builds of the same tree, and one setup path missed by 0.072 ns. Run 17
+set the insertion in the eco rounds (section 13.5) and built 2.1 beside
+1.0, 1.1 and 2.0 in one clean make signoff, which signed off all four.
+
+Its workload power at the typical corner is 48.207 mW, 27.1% below 2.0's
+66.161 mW, and no SRAM is enabled in shift. Its mean insertion is clk
+2.194 and 0.983 ns and aclk 2.214 and 0.979 ns at slow and fast, against
+2.0's 2.196, 0.973, 2.215 and 0.960 ns from the same run: at most 19 ps
+apart, against 50 ps. aclk lies 20 ps after clk at slow. Setup in func at
+the slow corner is +0.072 ns and hold +0.046 and +0.034 ns at slow and
+fast. The records of runs 16 and 17 give the tables before and after,
+and section 14 of the integration notes the figures for the chip.
