@@ -109,14 +109,22 @@ high on the 352nd word of every pass.
 2.3 Flow Control
 ----------------
 
-fe_tap_ready is high while the tap SRAM is free and is low from the 512th
-transfer of a slot until the builder has read the slot. The symbol streams
-of successive slots go to MF banks 0 and 1 in turn, a dropped slot taking
-its turn too, and fe_sym_ready is high while the bank whose turn it is is
-free. dec_apr_ready is high only while the
-detector waits for an a-priori set, which is after every group of a pass
-has been issued, and never while a pass reads the LLR SRAM. dec_ext_valid
-is high while the output FIFO holds a word.
+fe_tap_ready and fe_sym_ready stay high through a slot's stream, the
+transfers after a missing last included. fe_tap_ready is low from the
+slot's last transfer until the builder has read the slot or, after a
+stream error, until both streams of the slot have ended. The symbol
+streams of successive slots go to MF banks 0 and 1 in turn, a dropped slot
+taking its turn too, and fe_sym_ready is high while the bank whose turn it
+is is free. A bank is free once the slot that it holds has finished, or
+once both streams of that slot have ended if the slot is dropped. A
+front-end ready rises within 16 clk cycles of its SRAM or bank becoming
+free.
+
+dec_apr_ready is high only while the detector waits for an a-priori set,
+which is after every group of a pass has been issued, and never while a
+pass reads the LLR SRAM. It rises once the pass's last group has been
+through its 48 terms and stays high until the set's transfer with last.
+dec_ext_valid is high while the output FIFO holds a word.
 
 2.4 Stream Errors
 -----------------
@@ -133,8 +141,10 @@ no last on the final transfer        the stream's error bit is set, and further 
                                      taken and discarded up to and including the one with last,
                                      which ends the slot
 tap or symbol stream error           the slot is dropped: it is not built and its symbols are
-                                     discarded, and the next transfers of both streams belong
-                                     to the next slot
+                                     discarded. The other stream still carries the slot to its
+                                     own last, and its transfers are discarded. The transfers
+                                     of each stream after the slot's last belong to the next
+                                     slot
 a-priori set error before pass P     the error bit is set, the slot's remaining passes are not
                                      run, and the slot finishes
 a-priori set error on the final set  the error bit is set, and the slot finishes
@@ -171,17 +181,22 @@ Offset   Name        Access  Reset       Release  Fields
 0x18     SCRAMBLE    RW      0x0000      both     bits 15:0 scrambling chip q in bit q
 0x1C     NOISE       RW      0x0100      both     bits 11:0 noise variance N0
 0x20     ITER        RW      0x0000      both     bits 2:0 number of passes minus one
-0x24     SLOTS       RO      0x0000      both     bits 15:0 slots finished since the core's reset
+0x24     SLOTS       RO      0x0000      both     bits 15:0 slots finished since the core's reset,
+                                                  cleared by rst_n, kept by aresetn
 0x3C     VERSION     RO      0x00010000  1.0      block version
                              0x00010100  1.1      block version
                              0x00020000  2.0      block version of the four-lane derivative
 =======  ==========  ======  ==========  =======  ==================================================
 
-Registers 0x10 to 0x20 are the staging set. A write to STATUS clears the
+Registers 0x10 to 0x20 are the staging set. Bits outside the fields read
+0, and writes to them have no effect. A write to STATUS clears the
 bits that it writes as 1 only with the strobe of byte 0 set. irq is high while any STATUS
 bit in 2:0 (3:0 in release 1.1) and its IRQ_EN bit are both set. irq is
 driven from the STATUS and IRQ_EN flip-flops through gates only, so it
-follows them in the same aclk cycle. Write strobes select bytes of
+follows them in the same aclk cycle. A core event sets its STATUS bit
+within 8 aclk cycles of the clk cycle in which it occurs, which for a
+stream error is given in section 2.4. STATUS.CORE_RESET follows each edge
+of rst_n within 8 aclk cycles. Write strobes select bytes of
 RW registers. A write to a read-only register has no effect and answers
 OKAY. An access to an address outside the map answers SLVERR and a read
 returns 0. Address bits 1:0 are ignored.
@@ -189,7 +204,11 @@ returns 0. Address bits 1:0 are ignored.
 The slave takes one write and one read at a time. A write takes effect at
 the end of the aclk cycle after the later of its address and data
 handshakes, and a read samples its register in the cycle after its address
-handshake, so a write takes at least 3 aclk cycles. Writing 0 to COMMIT has
+handshake, so a write takes at least 3 aclk cycles. The slave takes a
+write address or write data within 16 aclk cycles of its valid while no
+other write is outstanding, and a read address likewise while no other
+read is outstanding. It answers each access within 16 aclk cycles of the
+access's last handshake. Writing 0 to COMMIT has
 no effect, and only the core's acknowledge clears it. A staging write is
 refused whenever COMMIT is set in the cycle that the write takes effect,
 whatever its strobes. SLOTS counts the slots whose passes have finished,
@@ -271,7 +290,9 @@ rst_n alone           STATUS.CORE_RESET reads 1. TAKEN (release 1.1) is not set 
                       and most recent configuration return to the staging reset values. COMMIT
                       keeps its value, and a pending commit is taken at the first slot start
                       after the reset. The register file keeps its contents. Software commits
-                      again after rst_n to apply its configuration.
+                      again after rst_n to apply its configuration. Nothing records a core
+                      reset once it has ended, so software learns of it from the system that
+                      drives rst_n.
 aresetn alone         The register file returns to its reset values and the core sees COMMIT
                       low. The core keeps running its slots with their shadow sets. Stream errors
                       signalled during the reset are not recorded, nor is an acknowledge (TAKEN

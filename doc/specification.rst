@@ -124,8 +124,9 @@ TQ     0 1 2 4 6 9 13 15 18 20 21 23 25 26 26 28 28 28 28 28, then 30
 ``TM[L]`` is ``round(31 tanh(L/8))`` and ``TQ[L]`` is ``rnd(TM[L]^2, 5)``.
 For an LLR pair ``(L_I, L_Q)`` the mean is ``(TM[L_I], TM[L_Q])`` and the
 variance is ``min(63, 64 - TQ[L_I] - TQ[L_Q])``. On the first pass of a
-slot every neighbour has mean 0 and variance 63. A neighbour outside the
-slot or in the other data field has mean 0 and variance 0.
+slot every neighbour in the symbol's own data field has mean 0 and
+variance 63. A neighbour outside the slot or in the other data field has
+mean 0 and variance 0.
 
 2.6 Cancellation
 ----------------
@@ -173,10 +174,10 @@ These are the extrinsic LLRs of symbol ``(n, k)``.
 -------------
 
 A slot runs ``P`` passes (register ITER, 1 to 8). Pass 1 uses mean 0 and
-variance 63 for every neighbour inside the slot. Pass ``p`` > 1 uses the
-a-priori set that the decoder returned after pass ``p - 1``. The decoder
-returns one set after every pass, the last one included, and the set
-after pass ``P`` is accepted and discarded.
+variance 63 for every neighbour in the symbol's own data field. Pass
+``p`` > 1 uses the a-priori set that the decoder returned after pass
+``p - 1``. The decoder returns one set after every pass, the last one
+included, and the set after pass ``P`` is accepted and discarded.
 
 3 Architecture
 ==============
@@ -288,8 +289,13 @@ its final a-priori set has been accepted and discarded.
 
 The latency from the transfer of the last a-priori word of a set to the
 first extrinsic transfer of the next pass is at most 80 cycles with
-dec_ext_ready high. The budget table below follows the RTL's stages. The
-bench measures the figure ``apr_to_ext_cycles`` on every pass.
+dec_ext_ready high. The bound holds after a set of 352 transfers. After an
+a-priori error, the next slot's first pass waits until every word of the
+earlier slot has left the output FIFO. Its first extrinsic transfer then
+comes up to 105 cycles (two lanes) or 122 cycles (four lanes) after the
+set's last transfer, with that slot built. The budget table below follows
+the RTL's stages. The bench measures the figure ``apr_to_ext_cycles`` on
+every pass.
 
 ===================================================  ======
 Step                                                 Cycles
