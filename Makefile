@@ -705,10 +705,9 @@ ECO_ROOT    := build/$(DESIGN)_eco
 ECO_SRC     := $(ECO_ROOT)/src
 ECO_STAMPS  := $(ECO_ROOT)/stamps
 ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco.toml
-ECO_PATCHES := eco/jd_axi_regs.patch eco/batumira_jd_tb.patch
+ECO_PATCHES := eco/jd_axi_regs.patch eco/batumira_jd_tb.patch eco/events.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SYNTH_V := $(ECO_ROOT)/synth/synth.v
-ECO_LOGIC_V := $(ECO_ROOT)/logic/logic.v
 ECO_CONES   := $(ECO_ROOT)/edit/cones.tcl
 ECO_EDIT    := $(ECO_ROOT)/route/route.odb
 ECO_REPAIR  := $(ECO_ROOT)/eco/eco.odb
@@ -716,7 +715,7 @@ ECO_GDS     := $(ECO_ROOT)/final/final.gds
 ECO_FINAL   := $(ECO_ROOT)/final/final.odb
 ECO_FINAL_V := $(ECO_ROOT)/final/final.v
 
-.PHONY: eco-src eco-synth eco-logic eco-edit eco-repair eco-final eco-signoff-ci
+.PHONY: eco-src eco-synth eco-edit eco-repair eco-final eco-signoff-ci
 
 $(ECO_STAMPS)/src.sha: $(RTL) tb/batumira_jd_tb.sv $(ECO_PATCHES) FORCE
 	$(stamp)
@@ -724,10 +723,7 @@ $(ECO_STAMPS)/src.sha: $(RTL) tb/batumira_jd_tb.sv $(ECO_PATCHES) FORCE
 $(ECO_STAMPS)/synth.sha: $(ECO_SRC)/patched design.json flow/setup.tcl flow/synth.tcl FORCE
 	$(stamp)
 
-$(ECO_STAMPS)/logic.sha: $(ECO_SRC)/patched flow/setup.tcl eco/synth_regs.tcl FORCE
-	$(stamp)
-
-$(ECO_STAMPS)/cones.sha: $(ECO_LOGIC_V) $(SYNTH_V) eco/cones.py FORCE
+$(ECO_STAMPS)/cones.sha: $(ECO_SYNTH_V) $(SYNTH_V) eco/cones.py FORCE
 	$(stamp)
 
 $(ECO_STAMPS)/edit.sha: $(ECO_CONES) $(FINAL_ODB) $(BUILD_ROOT)/place/scan_chains.rpt flow/setup.tcl eco/edit.tcl FORCE
@@ -749,23 +745,17 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/src.sha
 	@touch $@
 
 # The whole patched copy, synthesized as 1.0 was, is the reference for
-# equivalence. The new logic comes from a synthesis of the patched register
-# file in its top level.
+# equivalence and the source of the new logic. Its registers carry the
+# names of the 1.0 synthesis, so only the changed cones differ.
 eco-synth: $(ECO_SYNTH_V)
 $(ECO_SYNTH_V): $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	BUILD_ROOT=$(ECO_ROOT) SYNTH_SOURCES="$(ECO_RTL)" $(YOSYS) flow/synth.tcl > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
-eco-logic: $(ECO_LOGIC_V)
-$(ECO_LOGIC_V): $(ECO_STAMPS)/logic.sha
-	@mkdir -p $(@D)
-	BUILD_ROOT=$(ECO_ROOT) ECO_SOURCES="$(ECO_RTL)" $(YOSYS) eco/synth_regs.tcl > $(@D)/logic.log 2>&1 \
-	    || (tail -20 $(@D)/logic.log; exit 1)
-
 $(ECO_CONES): $(ECO_STAMPS)/cones.sha
 	@mkdir -p $(@D)
-	python3 eco/cones.py $(ECO_LOGIC_V) $(SYNTH_V) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	python3 eco/cones.py $(ECO_SYNTH_V) $(SYNTH_V) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    -o $@ > $(@D)/cones.log || (cat $(@D)/cones.log; exit 1)
 	@cat $(@D)/cones.log
 
@@ -829,7 +819,7 @@ eco-loop-slack: $(ECO_GDS)
 	    sta -no_init -no_splash -threads 4 -exit scripts/loop_slack.tcl
 
 eco-reset-xcheck: $(ECO_SYNTH_V)
-	scripts/reset_xcheck.sh -o $(ECO_ROOT)/reset_xcheck/rtl -r $(ECO_SRC)/rtl/jd_axi_regs.sv
+	scripts/reset_xcheck.sh -o $(ECO_ROOT)/reset_xcheck/rtl $(addprefix -r ,$(ECO_RTL))
 	scripts/reset_xcheck.sh -o $(ECO_ROOT)/reset_xcheck/synth $(ECO_SYNTH_V)
 
 # The chains of the ECO netlist, with the new registers in the register
@@ -917,7 +907,7 @@ JD4         := $(DESIGN)4
 JD4_ROOT    := build/$(JD4)
 JD4_SRC     := $(JD4_ROOT)/src
 JD4_STAMPS  := $(JD4_ROOT)/stamps
-JD4_PATCHES := $(ECO_PATCHES) jd4/batumira_jd4.patch jd4/batumira_jd4_tb.patch jd4/flow.patch
+JD4_PATCHES := $(ECO_PATCHES) jd4/batumira_jd4.patch jd4/batumira_jd4_tb.patch jd4/events_tb.patch jd4/flow.patch
 JD4_COPY    := Makefile design.json rtl tb flow constraints scripts signoff tests
 JD4_FILES   := $(shell find $(JD4_COPY) -type f)
 JD4_SIGNOFF := signoff run signoff/$(JD4).toml

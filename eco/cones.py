@@ -254,7 +254,8 @@ def main():
     parser.add_argument("old", help="1.0 synthesized netlist")
     parser.add_argument("liberty", help="Liberty file of the cells")
     parser.add_argument("-o", "--output", required=True, help="Tcl file of edits")
-    parser.add_argument("--scope", default="u_regs.", help="prefix that every new register must carry")
+    parser.add_argument("--scope", nargs="+", default=["u_regs.", "u_seq."],
+                        help="prefixes, one of which every new register must carry")
     parser.add_argument("--seed", default="batumira", help="seed of the random values")
     arguments = parser.parse_args()
 
@@ -306,8 +307,8 @@ def main():
         if name in unnamed:
             continue
         if name not in old_flops:
-            if not name.startswith(arguments.scope):
-                sys.exit(f"cones: new register {name} lies outside {arguments.scope}")
+            if not name.startswith(tuple(arguments.scope)):
+                sys.exit(f"cones: new register {name} lies outside {' and '.join(arguments.scope)}")
             roots.append(("new_register", name, pins["D"]))
             continue
         if new_values[pins["D"]] != old_values[old.cells[name][1]["D"]]:

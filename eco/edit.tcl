@@ -76,8 +76,8 @@ proc old_net {candidates} {
         if {$kind eq "port"} {
             set net [[$block findBTerm $name] getNet]
             set loads [$net getITerms]
-            if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-                return [[[lindex $loads 0] getInst] findITerm X] getNet]
+            if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                return [[[[lindex $loads 0] getInst] findITerm X] getNet]
             }
             return $net
         }
@@ -93,7 +93,7 @@ set new_nets {}
 proc new_net {name} {
     global new_nets
     if {![dict exists $new_nets $name]} {
-        set net_name [expr {[string match u_regs.* $name] ? $name : "eco_net_[string trim $name _]"}]
+        set net_name [expr {[regexp {^u_(regs|seq)\.} $name] ? $name : "eco_net_[string trim $name _]"}]
         dict set new_nets $name [odb::dbNet_create [ord::get_db_block] [db_name $net_name]]
     }
     dict get $new_nets $name
@@ -183,10 +183,10 @@ foreach connection $eco_connections {
 # Clock and scan chain
 # ------------------------------------------------------------------------------
 
-# The new registers join the register file's aclk chain behind a register of
-# the file whose clock net leaves room for them under the fanout limit of 8.
-# They take that register's leaf clock net, so the chain keeps one clock and
-# the new shift hops see no skew of their own.
+# The new registers of a unit join the chain of that unit's registers behind
+# one of them whose clock net leaves room for them under the fanout limit of
+# 8. They take that register's leaf clock net, so the chain keeps one clock
+# and the new shift hops see no skew of their own.
 proc pins_centre {insts} {
     set x 0
     set y 0
@@ -211,37 +211,19 @@ proc pins_centre {insts} {
 }
 
 lassign [pins_centre $added] centre_x centre_y
+set chain_lasts {}
 set chain_ends {}
 set handle_in [open $chains_in]
 set chain_lines [split [read $handle_in] \n]
 close $handle_in
 foreach line $chain_lines {
-    if {[regexp {first (\S+)\s+last (\S+)} $line -> first last]} {
-        lappend chain_ends [string map {\\ {}} $first] [string map {\\ {}} $last]
+    if {[regexp {^chain\s+(\d+)\s.*first (\S+)\s+last (\S+)} $line -> chain first last]} {
+        lappend chain_ends $first $last
+        dict set chain_lasts $last $chain
     }
 }
 
-set neighbour NULL
-set distance inf
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match u_regs.* $name] || [$inst findITerm SCD] eq "NULL" || $name in $chain_ends} continue
-    if {$inst in $registers} continue
-    set clock [[$inst findITerm CLK] getNet]
-    if {[llength [$clock getITerms]] + [llength $registers] > 9} continue
-    lassign [$inst getLocation] x y
-    set here [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$here < $distance} {
-        set distance $here
-        set neighbour $inst
-    }
-}
-if {$neighbour eq "NULL"} { error "no register of the file has room on its clock net" }
-set clock_net [[$neighbour findITerm CLK] getNet]
-set enable_net [[$neighbour findITerm SCE] getNet]
-puts $handle [format "%-28s %s, clock %s with %d loads" "chain neighbour" [$neighbour getName] [$clock_net getName] [llength [$clock_net getITerms]]]
-
-# The shift path out of the neighbour, through any buffers, to the next
+# The shift path out of a register, through any buffers, to the next
 # scan input
 proc shift_load {net} {
     foreach iterm [$net getITerms] {
@@ -257,30 +239,88 @@ proc shift_load {net} {
     return NULL
 }
 
-set previous [[$neighbour findITerm Q] getNet]
-set next [shift_load $previous]
-if {$next eq "NULL"} { error "no shift path out of [$neighbour getName]" }
-$next disconnect
-foreach inst $registers {
-    [$inst findITerm CLK] connect $clock_net
-    [$inst findITerm SCE] connect $enable_net
-    [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
+# The chain of a register, found by following the shift path to the last
+# register of a chain
+proc chain_of {inst} {
+    global chain_lasts
+    for {set hop 0} {$hop < 2000} {incr hop} {
+        if {[dict exists $chain_lasts [$inst getName]]} { return [dict get $chain_lasts [$inst getName]] }
+        set next [shift_load [[$inst findITerm Q] getNet]]
+        while {$next ne "NULL" && [[$next getMTerm] getName] ne "SCD"} {
+            set next [shift_load [[[$next getInst] findITerm X] getNet]]
+        }
+        if {$next eq "NULL"} break
+        set inst [$next getInst]
+    }
+    error "no chain end found after [$inst getName]"
 }
-$next connect $previous
 
-# The chain report of 1.0 with the new length of the register file's chain
+# New registers by unit, named by their instance prefix
+set units {}
+foreach inst $registers {
+    dict lappend units [lindex [split [$inst getName] .] 0] $inst
+}
+
+set grown {}
+dict for {unit members} $units {
+    set related $members
+    foreach inst $added {
+        if {$inst in $members} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] in $members} { lappend related $inst }
+            }
+        }
+    }
+    lassign [pins_centre [lsort -unique $related]] unit_x unit_y
+
+    set neighbour NULL
+    set distance inf
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $unit.* $name] || [$inst findITerm SCD] eq "NULL" || $name in $chain_ends} continue
+        if {$inst in $registers} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {[llength [$clock getITerms]] + [llength $members] > 9} continue
+        lassign [$inst getLocation] x y
+        set here [expr {abs($x - $unit_x) + abs($y - $unit_y)}]
+        if {$here < $distance} {
+            set distance $here
+            set neighbour $inst
+        }
+    }
+    if {$neighbour eq "NULL"} { error "no register of $unit has room on its clock net" }
+    set clock_net [[$neighbour findITerm CLK] getNet]
+    set enable_net [[$neighbour findITerm SCE] getNet]
+    set chain [chain_of $neighbour]
+    dict incr grown $chain [llength $members]
+    puts $handle [format "%-28s %s, chain %d, clock %s with %d loads" "chain neighbour" [$neighbour getName] $chain \
+        [$clock_net getName] [llength [$clock_net getITerms]]]
+
+    set previous [[$neighbour findITerm Q] getNet]
+    set next [shift_load $previous]
+    if {$next eq "NULL"} { error "no shift path out of [$neighbour getName]" }
+    $next disconnect
+    foreach inst $members {
+        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm SCE] connect $enable_net
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    $next connect $previous
+}
+
+# The chain report of 1.0 with the new lengths of the chains that grew
 set chain_report [open $build_root/place/scan_chains.rpt w]
-set found 0
 foreach line $chain_lines {
-    if {[regexp {^chain\s+(\d+)\s+aclk\s+(\d+) flops} $line -> chain count]} {
-        incr found
-        regsub {(\d+) flops} $line "[expr {$count + [llength $registers]}] flops" line
+    if {[regexp {^chain\s+(\d+)\s+\S+\s+(\d+) flops} $line -> chain count] && [dict exists $grown $chain]} {
+        regsub {(\d+) flops} $line "[expr {$count + [dict get $grown $chain]}] flops" line
     }
     if {$line ne ""} { puts $chain_report $line }
 }
 close $chain_report
-if {$found != 1} { error "$found aclk chains in $chains_in, the ECO expects one" }
 
 # ------------------------------------------------------------------------------
 # Fanout

@@ -13,3 +13,12 @@ patience = 4
 synth = "build/batumira_jd4/synth/synth.v"
 odb   = "build/batumira_jd4/final/final.odb"
 gds   = "build/batumira_jd4/final/final.gds"
+
+# ------------------------------------------------------------------------------
+# Event crossing and reset cases
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "events_tb"
+files    = ["build/batumira_jd4/src/tests/events_tb.sv"]
+plusargs = ["+test=error_pair", "+test=irq_reset", "+test=ack_reset"]

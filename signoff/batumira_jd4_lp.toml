@@ -40,3 +40,12 @@ max    = 56.2
 top      = "batumira_jd4_lp_tb"
 files    = ["build/batumira_jd4_lp/src/tb/batumira_jd_tb.sv", "tests/batumira_jd4_lp_tb.sv"]
 plusargs = ["+test=workload", "+test=p8", "+test=stalls"]
+
+# ------------------------------------------------------------------------------
+# Event crossing and reset cases
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "events_tb"
+files    = ["build/batumira_jd4_lp/src/tests/events_tb.sv"]
+plusargs = ["+test=error_pair", "+test=irq_reset", "+test=ack_reset"]

@@ -26,12 +26,12 @@ keep   = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds its cells to the routed 1.0 block, whose pins, outline and cells stay in place"
 
 # ------------------------------------------------------------------------------
-# Targets of the ECO (specification section 11)
+# Targets of the ECO (specification sections 11.3 and 14)
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "cells_added"
-max    = 60
+max    = 90
 
 [[goal]]
 figure = "cells_moved"
@@ -43,7 +43,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 160
+max    = 280
 
 # ------------------------------------------------------------------------------
 # Planted fault
@@ -57,3 +57,12 @@ build = "make eco-wired && cp build/batumira_jd_eco/edit/wired.odb build/batumir
 fails = "equiv"
 needs = ["build/batumira_jd/final/final.odb", "build/batumira_jd_eco/edit/cones.tcl",
          "build/batumira_jd/place/scan_chains.rpt", "build/batumira_jd_eco/synth/synth.v"]
+
+# ------------------------------------------------------------------------------
+# Event crossing and reset cases
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "events_tb"
+files    = ["tests/events_tb.sv"]
+plusargs = ["+test=error_pair", "+test=irq_reset", "+test=ack_reset"]
