@@ -155,11 +155,11 @@ and the tests or runs that cover them are below.
 ====  ==========================================================  ========  ======================================================  ============================================  ========
 No.   Failing case                                                Severity  Fix                                                     Covered by                                    Status
 ====  ==========================================================  ========  ======================================================  ============================================  ========
-E1    If the ECO configuration judged a resynthesis of the        high      The final netlist is written from the ECO database      sign-off checks equiv, gatesim, lvs on the    passed  
-      patched copy, a wiring slip in the ECO script (irq                    and every check judges it. The patched copy's           ECO database, run 10; the planted fault
-      taking IRQ_EN[2] for IRQ_EN[3]) would pass, and LVS and               synthesis is only the reference for equivalence, and    ``irq_enable_slip`` fails equivalence
-      the SPEF would not match that netlist.                                the new logic comes from a synthesis of the patched
-                                                                            register file.
+E1    If the ECO configuration judged a resynthesis of the        high      The final netlist is written from the ECO database and  sign-off checks equiv, gatesim, lvs on the    passed  
+      patched copy, a wiring slip in the ECO script (irq                    every check judges it. The patched copy's synthesis is  ECO database, run 10; the planted fault
+      taking IRQ_EN[2] for IRQ_EN[3]) would pass, and LVS and               the reference for equivalence and, since release        ``irq_enable_slip`` fails equivalence
+      the SPEF would not match that netlist.                                1.1.3, the source of the new logic, whose registers
+                                                                            keep the 1.0 names.
 E2    New flip-flops behind a gate enabled only by 1.0 load       high      The register file has no gate, so the new flip-flops    bench run ``taken``: irq rises with the bus   passed  
       conditions are not clocked at a slot end with the bus                 take a leaf net of its own aclk branch.                 idle and no error
       idle, and the interrupt rises only at a later access.

@@ -11,7 +11,9 @@ Batumira-JD Interface
 
 The block has the ports below. Every port of a stream interface is
 sampled or driven on the rising edge of its clock. A transfer takes place
-in a cycle in which both valid and ready are high.
+in a cycle in which both valid and ready are high. This document holds for
+releases 1.1.3, 2.0.1 and 2.1.1, and a row that names an earlier release
+holds from that release on.
 
 ================  =====  ===  =====  =================================================
 Port              Bits   Dir  Clock  Function
@@ -191,9 +193,10 @@ Offset   Name        Access  Reset       Release  Fields
 Registers 0x10 to 0x20 are the staging set. Bits outside the fields read
 0, and writes to them have no effect. A write to STATUS clears the
 bits that it writes as 1 only with the strobe of byte 0 set. irq is high while any STATUS
-bit in 2:0 (3:0 in release 1.1) and its IRQ_EN bit are both set. irq is
-driven from the STATUS and IRQ_EN flip-flops through gates only, so it
-follows them in the same aclk cycle. A core event sets its STATUS bit
+bit in 2:0 (3:0 in release 1.1) and its IRQ_EN bit are both set, and the
+register file is not in reset (section 5). irq is driven from the STATUS
+and IRQ_EN flip-flops and the register file's synchronized reset through
+gates only, so it follows them in the same aclk cycle. A core event sets its STATUS bit
 within 8 aclk cycles of the clk cycle in which it occurs, which for a
 stream error is given in section 2.4. STATUS.CORE_RESET follows each edge
 of rst_n within 8 aclk cycles. Write strobes select bytes of
@@ -252,7 +255,12 @@ slot start while aresetn clears a set COMMIT           the staging set is copied
 acknowledge of a commit in the cycle of an aresetn     release 1.1: TAKEN reads 0 after the reset, and irq stays
                                                        low; the acknowledge is not counted
 core reset while COMMIT is set                         release 1.1: TAKEN is not set, COMMIT stays set and the
-                                                       commit is taken at the first slot start after the reset
+                                                       commit is taken at the first slot start after the reset.
+                                                       A slot start at clk edge 0 or 1 of the reset takes the
+                                                       commit before the core is in reset. Its acknowledge is
+                                                       counted if an aclk edge samples it by clk edge 2, and
+                                                       the set taken is then lost with the core's reset as in
+                                                       section 5, or else it is masked as above
 =====================================================  ===========================================================
 
 5 Resets
@@ -277,8 +285,8 @@ core is in reset from clk edge 2 until clk edge 2 after the edge that
 first samples rst_n high, and the register file from aclk edge 1 until aclk
 edge 1 after the edge that first samples aresetn high. While a domain is in
 reset, no port of that domain accepts a transfer (all ready and valid
-outputs of that domain are low) and the other domain
-keeps running. Each domain passes its in-reset state to the other as a
+outputs of that domain are low), irq is low while the register file is in
+reset, and the other domain keeps running. Each domain passes its in-reset state to the other as a
 level. An event that the other domain signals by a toggle is not counted
 while either domain is in reset, and is compared normally from the first
 cycle after both resets have ended.

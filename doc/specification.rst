@@ -654,35 +654,36 @@ aclk cycle and TAKEN is set with the bus idle.
 Release 1.1 is an ECO on the routed 1.0 block. The 1.0 RTL, testbench,
 constraints and flow stay as they are, and make rebuilds and signs off
 the 1.0 database from them. The RTL and bench changes are patches in
-eco/ that make applies to a copy. The ECO stage then works on the 1.0
+eco/ that make applies to a copy, and from release 1.1.3 the copy also
+carries the mend of section 14. The ECO stage then works on the 1.0
 database as follows.
 
 1. The patched copy is synthesized as 1.0 was. This netlist is the
-   reference for equivalence and nothing else.
-2. The patched register file is synthesized in its top level, with every
-   other unit a black box, so that registers and nets outside it keep
-   the names of the flat synthesis.
-3. eco/cones.py simulates this netlist and the 1.0 synthesized netlist
-   with the same 4,096 random values on every register, port and
-   black-box output of the same name. A net of the new logic whose values
+   reference for equivalence and the source of the new logic. Its
+   registers keep the names of the 1.0 synthesis, because the flow is
+   the same, so only the changed cones differ.
+2. eco/cones.py simulates this netlist and the 1.0 synthesized netlist
+   with the same 4,096 random values on every register output and port
+   of the same name. A net of the new logic whose values
    equal those of a 1.0 net, and are not constant, is taken as that net.
    A register whose data input changes its values, a new register and an
    output whose values change are the changed roots, and their fan-in
    cones are copied up to the matched nets. Equivalence at sign-off
    proves the result.
-4. eco/edit.tcl locks every 1.0 cell, adds the copied cells, and
+3. eco/edit.tcl locks every 1.0 cell, adds the copied cells, and
    connects each changed root to its new cone ahead of any buffer that
-   repair put in front of it. The new registers are scan flip-flops. They
-   take the leaf clock net, the scan enable and the place in the chain of
-   the register file's flip-flop nearest to the new logic whose clock net
-   has room for them under the fanout limit of 8, so they join the aclk
-   chain on the register file's own clock branch. A 1.0 net that the new
-   loads take past a fanout of 8 gets a buffer for the new loads and the
-   nearest 1.0 loads.
-5. The new cells are legalized into free sites with every 1.0 cell
+   repair put in front of it. The new registers are scan flip-flops.
+   Those of one unit take the leaf clock net, the scan enable and the
+   place in the chain of that unit's flip-flop nearest to their logic
+   whose clock net has room for them under the fanout limit of 8. The
+   register file's join the aclk chain on its own clock branch, and the
+   sequencer's a clk chain on the sequencer's branch, so each chain keeps
+   one clock. A 1.0 net that the new loads take past a fanout of 8 gets a
+   buffer for the new loads and the nearest 1.0 loads.
+4. The new cells are legalized into free sites with every 1.0 cell
    locked. Only new and touched nets lose their wires and are routed
    again by incremental global and detailed routing.
-6. Every 1.0 net is set dont_touch, and the eco stage's one-corner rounds
+5. Every 1.0 net is set dont_touch, and the eco stage's one-corner rounds
    (slow, fast, slow) extract and repair the block as for 1.0. They can
    buffer and size only on the nets of the ECO and legalize only new
    cells.
@@ -691,20 +692,23 @@ database as follows.
 ------------
 
 The ECO's own targets are goals of its sign-off configuration and derive
-from the change as follows.
+from the change. Release 1.1 alone bounded the cells added at 60 and the
+nets rerouted at 160, from 29 cells of new logic and 77 edited nets (run
+10). From release 1.1.3 the ECO also carries the mend of section 14, and
+its bounds derive from both changes as follows.
 
 =================  ========  ====================================================================
 Figure             Bound     Derivation
 =================  ========  ====================================================================
-cells_added        at most   29 cells of new logic (27 gates and the 2 flip-flops), a tie cell
-                   60        for each flip-flop's reset pin, up to one fanout buffer for each
-                             of the new logic's 1.0 sources with a full net, and the repair
-                             rounds' buffers, which 1.0's own rounds kept to a few tens
+cells_added        at most   55 cells of new logic (49 gates and 6 flip-flops), a tie cell for
+                   90        each flip-flop's reset pin, up to one fanout buffer for each of the
+                             new logic's 1.0 sources with a full net, and the repair rounds'
+                             buffers, which 1.0's own rounds kept to a few tens
 cells_moved        0         every 1.0 cell is locked through the ECO
-cells_removed      0         no 1.0 cell is removed, so the 2 gates that only fed the replaced
+cells_removed      0         no 1.0 cell is removed, so the gates that only fed the replaced
                              logic stay in place with no load
-nets_rerouted      at most   the new and touched nets (77 in the edit of run 10) and as many
-                   160       again of neighbours that the detailed router rips up
+nets_rerouted      at most   the new and touched nets (136 in the edit of run 18) and as many
+                   280       again of neighbours that the detailed router rips up
 =================  ========  ====================================================================
 
 11.4 Verification
@@ -1466,3 +1470,139 @@ apart, against 50 ps. aclk lies 20 ps after clk at slow. Setup in func at
 the slow corner is +0.072 ns and hold +0.046 and +0.034 ns at slow and
 fast. The records of runs 16 and 17 give the tables before and after,
 and section 14 of the integration notes the figures for the chip.
+
+14 Releases 1.1.3, 2.0.1 and 2.1.1: Event Crossing and Resets
+==============================================================
+
+14.1 Function
+-------------
+
+Releases 1.1, 2.0 and 2.1 broke three rules of the interface with legal
+input. None lost data, but each showed at the ports. Releases 1.1.3
+(two lanes), 2.0.1 and 2.1.1 (four lanes) mend them, and nothing else
+changes: ports, registers, VERSION, cycle figures and the data path are
+those of the release that each replaces. The table below gives each
+fault and its mend.
+
+==============================  ==========================================  ==========================================
+Rule (interface section)        Fault                                       Mend
+==============================  ==========================================  ==========================================
+an early last sets the          two stream errors on consecutive clk        after any error toggle flips, no error
+stream's error bit (2.4), and   cycles flip an error toggle and flip it     toggle flips in the next clk cycle, and
+a toggle holds for two clk      back within one aclk period, so the         an error that arrives then waits one
+cycles (section 5)              register file sees neither                  cycle, so every toggle value stays two
+                                                                            clk cycles
+irq is low while the register   STATUS takes an event at aclk edge 1 of     irq is gated by the register file's
+file is in reset (5)            aresetn, and irq is high for one aclk       synchronized reset, as the bus channels
+                                cycle inside the reset                      are
+an acknowledge is not counted   the core's in-reset level rose at clk       the level is registered from the core's
+while the core is in reset      edge 3, so an acknowledge taken at edge 1   synchronized reset, so it is high from
+(3, 5)                          was counted after the reset had wiped       clk edge 2 of rst_n until clk edge 2 after
+                                the set that it took                        the edge that first samples rst_n high
+==============================  ==========================================  ==========================================
+
+The acknowledge toggle needs no hold of its own. After a commit is taken
+the sequencer takes none until it has seen COMMIT low, which is at least
+two clk cycles later. A slot start at clk edge 0 or 1 of a core reset
+still takes a set COMMIT, because the core is not yet in reset, and its
+acknowledge is counted when an aclk edge falls on clk edge 2 (interface
+section 4). The mend costs four flip-flops in the sequencer (error_wait
+for each stream and error_flipped) and about 20 gates.
+
+14.2 Form of the Change
+-----------------------
+
+The mend is one RTL patch, eco/events.patch, on batumira_jd.sv,
+jd_pass_seq.sv and jd_axi_regs.sv. It applies after the register file
+patch of release 1.1, so every copy that carries release 1.1's patches
+carries it too. The 1.0 RTL, bench and layout stay as they are, and so
+do the locked patches and benches of 1.1 and 2.0.
+
+- Release 1.1.3 is the ECO of section 11 on the routed 1.0 block, with
+  the mend in its patched copy. The sequencer's new registers join the
+  clk chain of the sequencer's own registers (section 11.2).
+- Releases 2.0.1 and 2.1.1 are new runs of the 2.0 and 2.1 flows on
+  their mended copies, with the floorplans, grids, constraints and flow
+  scripts of 2.0 and 2.1. Their placement and clock trees are therefore
+  new.
+
+VERSION keeps its values (0x00010100 and 0x00020000), because the locked
+benches read them. The views and the README tell the releases apart.
+
+14.3 Insertion of Release 2.1.1
+-------------------------------
+
+The chip was balanced on the 2.0 models of run 14, and release 2.1 held
+its insertion within 50 ps of them. Release 2.0.1 is a new layout whose
+mean insertion differs from run 14's (table below), and make signoff
+compares 2.1.1 with 2.0.1. The eco rounds of 2.1.1 therefore aim at the
+mean of run 14's and 2.0.1's figures, so that 2.1.1 lies within 50 ps of
+both and replaces 2.1 in a chip balanced on 2.0 as well. The means in ns
+are below.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock      2.0 slow    2.0.1 slow  2.1.1 slow  2.0 fast    2.0.1 fast  2.1.1 fast
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+clk        2.196       2.265       2.217       0.973       1.011       0.999
+aclk       2.215       2.260       2.226       0.960       0.968       0.968
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Against 2.0.1, 2.1.1 lies -48 and -12 ps on clk and -34 and 0 ps on
+aclk at slow and fast, and against run 14's 2.0 +21, +26, +11 and +8 ps.
+The clk miss at slow is 2 ps inside the limit, because the rounds take
+the root chain as set once the miss is under 20 ps.
+
+14.4 Verification
+-----------------
+
+Each fault has a directed run in the extra bench tests/events_tb.sv,
+written from the interface. It drives the ports only and runs in every
+configuration of 1.1, 2.0 and 2.1, where it counts for coverage and
+mutants. jd4/events_tb.patch gives it the four-lane top's name.
+
+=============  ==============================================================================
+Run            Cases
+=============  ==============================================================================
+error_pair     two early symbol lasts on consecutive clk cycles, then cross-stream pairs
+               (symbol and tap, symbol and a-priori at 1 to 3 cycles, three streams in a row),
+               each with the first error between aclk edges and on one; every error bit and
+               irq set, SLOTS as given
+irq_reset      aresetn of minimum length at 0 to 3, 8 and 12 aclk cycles after a tap error, a
+               symbol error and a taken commit, in both phases; irq, the readies and the valids
+               low from aclk edge 1, STATUS 0 after the reset
+ack_reset      a core reset of minimum length first sampled two clk cycles after the last
+               transfer of a slot that takes a set COMMIT with ITER = 1; TAKEN 0 and COMMIT 1
+               through the reset, and the next slot takes the set and runs two passes. With the
+               last transfer on an aclk edge either outcome of interface section 4 is accepted
+               if TAKEN and COMMIT agree with the next slot's passes
+=============  ==============================================================================
+
+The extra bench fails on the unmended copy of each release, with the
+runs' first failing lines in the record of run 18, and passes on the
+mended ones. The mutant draws of all three configurations moved with the
+new expressions. The survivors are those below, and the error_wait
+mutant that the first draw of 1.1.3 left was caught once error_pair had
+its cross-stream pairs.
+
+=========================================  ==================================================================
+Survivor                                   Reason it survives
+=========================================  ==================================================================
+g_lane[1] round_re bit 3 inverted in the   the compare is ``value > 8191`` on a 16-bit value, which depends
+saturation compare (1.1.3, 2.0.1, 2.1.1)   only on bits 15 to 13, so bit 3 never changes it. It is
+                                           equivalent, and the command's proof did not finish in its time
+u_sram_llr A_REN held high (1.1.3, 2.0.1)  as in section 10
+u_seq.filter_drain past zero (2.0.1,       as in section 10
+2.1.1)
+u_seq.bank_state, bank 1 not freed         as in section 10
+u_seq.commit_guard never set               as in section 10
+g_lane[1] valid_pipe without reset         as in section 10
+(1.1.3)
+g_lane[2] mf_hold_im load inverted         as in section 12.6
+(2.0.1)
+=========================================  ==================================================================
+
+By each design's own bench alone, which binds at a release, 1.1.3
+catches 27 of 30 mutants (90%) and 17 of 20 in control logic (85%),
+2.0.1 26 and 17 (86.7% and 85%), and 2.1.1 26 and 18 (86.7% and 90%).
+With the extra benches 1.1.3 and 2.1.1 catch 28 of 30 (93.3%) and 2.0.1
+27 (90%).
