@@ -1021,7 +1021,92 @@ fast_1p32V_m40C      shift   27.659      26.624      1.006       0.0289
 Against 2.0 the workload power at the typical corner falls from 66.161
 to 48.207 mW, and the shift power from 27.106 to 22.082 mW (run 17).
 
-15 Repository
+15 Releases 1.1.3, 2.0.1 and 2.1.1
+==================================
+
+Releases 1.1.3, 2.0.1 and 2.1.1 replace 1.1, 2.0 and 2.1 with three
+faults of event crossing and reset mended (specification section 14).
+Their macros, GDS cells, top modules, ports, registers, VERSION values
+and cycle figures are those of the releases that they replace, and the
+interface holds for them as written. Each layout is built by the make
+targets of the release that it replaces and signed off under the same
+name (run 18).
+
+15.1 For Chip Software
+----------------------
+
+A driver for 1.1, 2.0 or 2.1 runs unchanged. What software can see
+differently is below.
+
+====================================  ===============================  ===============================
+Case                                  1.1, 2.0 and 2.1                 1.1.3, 2.0.1 and 2.1.1
+====================================  ===============================  ===============================
+two stream errors on consecutive clk  the error bit can stay clear     each sets its bit, the second
+cycles                                                                 up to one clk cycle later
+irq during aresetn                    high for one aclk cycle after    low from aclk edge 1 until the
+                                      edge 1 when an enabled bit is    reset ends
+                                      set or being set
+slot start at clk edge 1 of rst_n     the acknowledge can be counted   counted only when an aclk edge
+with COMMIT set                       after the reset has lost the     samples it by clk edge 2,
+                                      set that it took                 otherwise COMMIT stays set
+STATUS.CORE_RESET                     set from clk edge 3 to clk       set from clk edge 2 to clk
+                                      edge 3 after the release         edge 2 after the release
+====================================  ===============================  ===============================
+
+15.2 For Chip Integration
+-------------------------
+
+Release 1.1.3 is the ECO of release 1.1 on the routed 1.0 block, now with
+the mend as well. Its outline, pins, supply and every 1.0 cell stay, so a
+floorplan made for 1.0 or 1.1 takes it unchanged. It adds 66 cells to 1.0
+and reroutes 213 nets. The sequencer's four new registers follow
+u_seq.bank_noise[1][7]_reg in clk chain 4, which grows to 537 flip-flops,
+and aclk chain 7 keeps its 200.
+
+Releases 2.0.1 and 2.1.1 are new runs of the flows of 2.0 and 2.1. Their
+outline, pins, pin order and supply straps are those of 2.0, and their
+placement and clock trees are new, so the chip must time them with their
+own views. The clk chains hold 668 to 670 flip-flops and the aclk chain
+200. The mean insertion of each layout is below in ns, against the 2.0
+layout of run 14 on which the chip was balanced.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock      2.0 slow    2.0.1 slow  2.1.1 slow  2.0 fast    2.0.1 fast  2.1.1 fast
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+clk        2.196       2.265       2.217       0.973       1.011       0.999
+aclk       2.215       2.260       2.226       0.960       0.968       0.968
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+2.0.1's clk ports move by up to 69 ps against 2.0's models, so a chip
+that swaps 2.0 for 2.0.1 balances its clock again. 2.1.1 lies within
+50 ps of both 2.0 and 2.0.1 at both corners (within 26 ps of 2.0), so it
+replaces 2.1 in a chip balanced on 2.0.
+
+15.3 Figures
+------------
+
+The figures of the three layouts are below, from run 18. Power rests on
+simulations without cell delays and is an estimate.
+
+====================================  ====================  ====================  ====================
+Figure                                1.1.3                 2.0.1                 2.1.1
+====================================  ====================  ====================  ====================
+setup WNS, func, slow                 +0.159 ns             +0.131 ns             +0.133 ns
+hold WNS, func and shift, slow        +0.047 ns             +0.054 ns             +0.058 ns
+hold WNS, func and shift, fast        +0.032 ns             +0.023 ns             +0.032 ns
+setup WNS, shift, slow                +2.982 ns             +2.523 ns             +3.053 ns
+static IR drop, VDD / VSS             0.088% / 0.083%       0.184% / 0.114%       0.124% / 0.112%
+cells                                 38,059                49,206                47,150
+power, workload, typical              50.476 mW             67.006 mW             48.060 mW
+power, shift, typical                 22.241 mW             27.333 mW             21.921 mW
+models against block, optimistic /    3.9 / 34.1 ps         3.8 / 4.8 ps          3.2 / 5.0 ps
+pessimistic, worst port
+====================================  ====================  ====================  ====================
+
+The 34.1 ps of 1.1.3 is test_mode's setup in the shift mode at the weak
+point, whose arc is not unate (section 7).
+
+16 Repository
 =============
 
 The block's repository holds the parts below. ``make`` builds every
@@ -1033,13 +1118,15 @@ Folder                Contents
 doc/                  specification, interface, design review, integration notes
 rtl/                  SystemVerilog RTL of release 1.0, one module per file
 tb/                   self-checking top-level testbench of release 1.0
-eco/                  release 1.1: RTL and bench patches, synthesis of the new
-                      logic, cone comparison and the ECO stage
+eco/                  release 1.1: RTL and bench patches, cone comparison and
+                      the ECO stage; the mend of 1.1.3, 2.0.1 and 2.1.1; the
+                      register file synthesis of 1.1 to 1.1.2, no longer run
 jd4/                  releases 2.0 and 2.1: RTL, bench and flow patches of the
                       four-lane block and their design descriptions
 model/                bit-exact reference model and case generator
 tests/                generated cases, the reset four-state and scan shift
-                      benches, the SRAM access bench of 2.1, planted faults
+                      benches, the SRAM access bench of 2.1, the event bench,
+                      planted faults
 constraints/          SDC of the modes func and shift
 flow/                 Tcl flow: synthesis, floorplan, grid, placement, routing,
                       views and their timing and power models

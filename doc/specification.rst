@@ -1606,3 +1606,27 @@ catches 27 of 30 mutants (90%) and 17 of 20 in control logic (85%),
 2.0.1 26 and 17 (86.7% and 85%), and 2.1.1 26 and 18 (86.7% and 90%).
 With the extra benches 1.1.3 and 2.1.1 catch 28 of 30 (93.3%) and 2.0.1
 27 (90%).
+
+14.5 Results
+------------
+
+Run 18, a clean make signoff of commit ca301da, built 1.0, 1.1.3, 2.0.1
+and 2.1.1 and gave SIGNOFF PASS for each, and the sign-off command's
+release run passed on each. The layouts are byte-equal to those of the
+trial that preceded the run (final netlist and DEF), and 1.0's figures
+equal run 14's. 2.1.1 draws 48.060 mW on the workload, inside its goal
+of 56.2 mW, and 21.921 mW in shift against 2.0's 27.106 mW, with no
+SRAM enabled in shift. The figures of the three mended layouts are
+below.
+
+======================================  ===============  ===============  ===============
+Figure                                  1.1.3            2.0.1            2.1.1
+======================================  ===============  ===============  ===============
+setup, func, slow                       +0.159 ns        +0.131 ns        +0.133 ns
+hold, slow / fast                       +0.047 / +0.032  +0.054 / +0.023  +0.058 / +0.032
+setup, shift, slow                      +2.982 ns        +2.523 ns        +3.053 ns
+workload power, typical                 50.476 mW        67.006 mW        48.060 mW
+cells                                   38,059           49,206           47,150
+clk insertion, slow / fast              2.067 / 0.913    2.265 / 1.011    2.217 / 0.999
+aclk insertion, slow / fast             2.116 / 0.890    2.260 / 0.968    2.226 / 0.968
+======================================  ===============  ===============  ===============

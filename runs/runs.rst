@@ -65,6 +65,14 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 17    0570c97, 2.1         clock tree    -0.195     -0.858      +0.026     --        --     --            --
 17    0570c97, 2.1         eco           +0.072     0.000       +0.034     --        0      --            --
 17    0570c97, 2.1         sign-off      +0.072     0.000       +0.034     0         0      47,245        0.741
+18    ca301da, 1.0         sign-off      +0.159     0.000       +0.032     0         0      37,990        0.619
+18    ca301da, 1.1.3 ECO   eco           +0.159     0.000       +0.032     --        0      --            --
+18    ca301da, 1.1.3 ECO   sign-off      +0.159     0.000       +0.032     0         0      38,059        0.620
+18    ca301da, 2.0.1       eco           +0.131     0.000       +0.023     --        0      --            --
+18    ca301da, 2.0.1       sign-off      +0.131     0.000       +0.023     0         0      49,206        0.789
+18    ca301da, 2.1.1       route         -0.453     -4.482      +0.017     --        --     --            --
+18    ca301da, 2.1.1       eco           +0.133     0.000       +0.032     --        0      --            --
+18    ca301da, 2.1.1       sign-off      +0.133     0.000       +0.032     0         0      47,150        0.740
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -102,3 +110,9 @@ the eco rounds: its trial row is the eco report of that flow on run 16's
 placed database, and its release rows a clean ``make signoff RECORD=1``
 of commit 0570c97, which rebuilt 1.0, 1.1 and 2.0 with run 14's figures
 and signed off 2.1.
+
+Run 18 mended three faults of event crossing and reset in 1.1, 2.0 and
+2.1 (releases 1.1.3, 2.0.1 and 2.1.1). Its rows are a clean ``make
+signoff RECORD=1`` of commit ca301da, whose layouts are byte-equal to the
+trial that preceded it, and 1.0's figures equal run 14's. The 2.1.1 route
+row is the eco stage's first report.
