@@ -453,7 +453,7 @@ ci:
 ci-main:
 	$(MAKE) -k -j 1 --no-print-directory signoff-ci eco-signoff-ci place early check-floorplan check-floorplan-broken \
 	    check-loops check-loops-broken reset-xcheck reset-xcheck-broken scan-shift scan-shift-broken \
-	    power-sources power-sources-broken
+	    power-sources power-sources-broken antenna-gds-broken
 
 ci-jd4:
 	$(MAKE) -k -j 1 --no-print-directory jd4-signoff-ci jd4-place jd4-early jd4-check-floorplan \
@@ -525,7 +525,59 @@ signoff-main:
 	exit $$status
 
 signoff-checks: check-floorplan check-floorplan-final check-floorplan-final-broken check-loops \
-                check-loops-broken loop-slack reset-xcheck scan-shift clock-balance power-sources
+                check-loops-broken loop-slack reset-xcheck scan-shift clock-balance power-sources \
+                antenna-gds antenna-gds-broken
+
+# ------------------------------------------------------------------------------
+# Antennas in the GDS
+# ------------------------------------------------------------------------------
+
+# check_antennas sees an SRAM only through its abstract, so the kit's antenna
+# deck is run on the GDS as well. In this copy a diode or a driver protects a
+# gate only on the layers whose metal already joins them. A metal ratio up to
+# 220 stands (scripts/antenna_markers.py), and any other marker fails. The
+# copy is made at run time by three edits, each of which must be found in
+# the result.
+KIT_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(FINAL_GDS)
+ANTENNA_TOP ?= $(DESIGN)
+ANTENNA_OUT ?= $(BUILD_ROOT)/antenna_gds
+STRICT_DECK := $(ANTENNA_OUT)/strict.drc
+
+.PHONY: antenna-gds antenna-gds-broken
+
+$(STRICT_DECK): $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e "s/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ \"d\" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/" \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@if [ $$(grep -c -F -e "put('has_diode', 0)" -e '"d" => diode, var =>' -e 'area(d) > 0.16 ? 0 : area(#{var})' \
+	    -e "script_dir = '$(KIT_DECKS)'" $@.new) != 4 ]; then echo "the kit's antenna deck no longer takes the edits"; exit 1; fi
+	mv $@.new $@
+
+# $(call strict_antenna,GDS,TOP,FOLDER) runs the copy and reads its markers.
+# The deck takes a relative report path from the GDS's folder, and it exits
+# with 0 when it cannot write the report, which the reader then misses.
+define strict_antenna
+	@mkdir -p $(3)
+	rm -f $(3)/antenna.lyrdb $(3)/antenna.rpt
+	klayout -b -r $(STRICT_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3))/antenna.lyrdb \
+	    -rd threads=$(THREADS) > $(3)/antenna.log 2>&1 || (tail -20 $(3)/antenna.log; exit 1)
+	klayout -b -r scripts/antenna_markers.py -rd lyrdb=$(3)/antenna.lyrdb -rd report=$(3)/antenna.rpt
+endef
+
+antenna-gds: $(ANTENNA_GDS) $(STRICT_DECK)
+	$(call strict_antenna,$(ANTENNA_GDS),$(ANTENNA_TOP),$(ANTENNA_OUT)) || (head -40 $(ANTENNA_OUT)/antenna.rpt; exit 1)
+	@head -20 $(ANTENNA_OUT)/antenna.rpt
+
+# The check must reject one inverter whose input takes 400 um of Metal2 and
+# no diode.
+antenna-gds-broken: $(STRICT_DECK)
+	@mkdir -p $(ANTENNA_OUT)/broken
+	klayout -b -r scripts/break_antenna.py -rd gds=$(ANTENNA_OUT)/broken/case.gds
+	@if $(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(ANTENNA_OUT)/broken/case.gds ANTENNA_TOP=antenna_case \
+	    ANTENNA_OUT=$(ANTENNA_OUT)/broken STRICT_DECK=$(STRICT_DECK) > $(ANTENNA_OUT)/broken/check.log 2>&1; then \
+	    echo "the strict antenna check passed a gate on 400 um of Metal2"; exit 1; fi
+	@grep -m 1 '^Ant.b_Metal2 ' $(ANTENNA_OUT)/broken/antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Pictures and cleaning
@@ -801,10 +853,10 @@ ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
 .PHONY: eco-checks eco-check-floorplan-final eco-check-loops eco-loop-slack eco-reset-xcheck \
-        eco-scan-shift eco-clock-balance eco-power-sources
+        eco-scan-shift eco-clock-balance eco-power-sources eco-antenna-gds
 
 eco-checks: eco-check-floorplan-final eco-check-loops eco-loop-slack eco-reset-xcheck eco-scan-shift \
-            eco-clock-balance eco-power-sources
+            eco-clock-balance eco-power-sources eco-antenna-gds
 
 eco-check-floorplan-final: $(ECO_GDS)
 	@mkdir -p $(ECO_ROOT)/check
@@ -830,6 +882,9 @@ eco-scan-shift: $(ECO_GDS)
 eco-clock-balance: $(ECO_GDS)
 	scripts/clock_balance.sh -o $(ECO_ROOT)/clock_balance \
 	    $(if $(ECO_SPEF_SLOW),-s $(ECO_SPEF_SLOW) -f $(ECO_SPEF_FAST)) $(ECO_FINAL)
+
+eco-antenna-gds: $(ECO_GDS)
+	$(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(ECO_GDS) ANTENNA_OUT=$(ECO_ROOT)/antenna_gds
 
 # The ECO leaves the grid as it is, so the committed feed points must match
 # the grid of the ECO layout too. The header names the stage, so only the
@@ -922,7 +977,8 @@ JD4_TARGETS := synth floorplan pdn place groute cts route eco final image check-
                clock-balance clock-balance-broken power-sources power-sources-broken signoff-checks \
                scan-shift-sram-broken clock-insertion-broken power-split gate-enables gate-enables-broken \
                views read-views read-views-broken read-views-antenna-broken read-views-derate-broken \
-               read-views-power-broken read-views-shift-power-broken read-views-scan-broken
+               read-views-power-broken read-views-shift-power-broken read-views-scan-broken \
+               antenna-gds antenna-gds-broken
 
 .PHONY: jd4-src jd4-early jd4-signoff-ci jd4-signoff $(addprefix jd4-,$(JD4_TARGETS))
 

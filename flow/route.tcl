@@ -20,6 +20,69 @@ proc incremental_legalize {report} {
 }
 
 # ------------------------------------------------------------------------------
+# Diodes at the SRAM edges
+# ------------------------------------------------------------------------------
+
+# check_antennas sees an SRAM only through its abstract, so a net across the
+# macro edge can break the antenna rule in the GDS while the check passes.
+# Every SRAM input gets a diode beside its pin, and every gate that an SRAM
+# output drives gets one beside it. Tied inputs are left out, because the
+# tie cell's drain already sits beside the pin.
+set block        [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes       {}
+
+proc add_diode {net x y} {
+    set name sram_diode_[llength $::diodes]
+    set diode [odb::dbInst_create $::block $::diode_master $name]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend ::diodes $diode
+}
+
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$pin isInputSignal]} {
+            if {[tied $net]} continue
+            set box [$pin getBBox]
+            add_diode $net [$box xMin] [$box yMin]
+        } elseif {[$pin isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
+                add_diode $net {*}[$gate getLocation]
+            }
+        }
+    }
+}
+
+# Only the diodes are legalized: every other cell is locked in place, so the
+# clock tree and the placement stay as built.
+set held {}
+foreach inst [$block getInsts] {
+    if {$inst in $diodes || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+connect_supplies
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
@@ -114,6 +177,7 @@ read_spef -corner slow $output/route.spef
 read_spef -corner fast $output/route.spef
 
 report_corner_slack $handle "extracted"
+puts $handle [format "%-29s %8d" "diodes at SRAM edges" [llength $diodes]]
 puts $handle [format "%-29s %8d" "antenna violations" $antenna_violations]
 foreach clock {clk aclk} {
     puts $handle [format "%-29s %8.3f ns slow %8.3f ns fast" "$clock tree insertion" \
