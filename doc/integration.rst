@@ -1106,7 +1106,73 @@ pessimistic, worst port
 The 34.1 ps of 1.1.3 is test_mode's setup in the shift mode at the weak
 point, whose arc is not unate (section 7).
 
-16 Repository
+16 Releases 1.0.1, 1.1.4, 2.0.2 and 2.1.2
+==========================================
+
+Releases 1.0.1, 1.1.4, 2.0.2 and 2.1.2 replace 1.0, 1.1.3, 2.0.1 and
+2.1.1 with an antenna diode beside every SRAM input that logic drives and
+beside every gate that an SRAM output drives (specification section 15).
+Their function, macros, GDS cells, top modules, ports, registers, VERSION
+values, outline, pins and supply are those of the releases that they
+replace, so software and the floorplan see no difference. Each layout is
+built by the make targets of the release that it replaces and signed off
+under the same name (run 19).
+
+16.1 For Chip Integration
+-------------------------
+
+Each layout is a new route on the placement and clock trees of the
+release before, with the diodes added, so the chip times it with its own
+views. 1.1.4 is the ECO of 1.1 on the 1.0.1 block and keeps 1.0.1's
+trees. The mean insertion of each layout is below in ns, beside the
+layout that it replaces.
+
+================  ==========  ==========  ==========  ==========
+Layout            clk slow    clk fast    aclk slow   aclk fast
+================  ==========  ==========  ==========  ==========
+1.0 (run 14)      2.066       0.913       2.115       0.890
+1.0.1             2.053       0.910       2.013       0.852
+1.1.4             2.055       0.911       2.014       0.853
+2.0 (run 14)      2.196       0.973       2.215       0.960
+2.0.1 (run 18)    2.265       1.011       2.260       0.968
+2.0.2             2.272       1.011       2.251       0.964
+2.1.1 (run 18)    2.217       0.999       2.226       0.968
+2.1.2             2.236       1.009       2.213       0.959
+================  ==========  ==========  ==========  ==========
+
+1.0.1's aclk arrives 102 ps earlier than 1.0's at slow and 38 ps at fast,
+because the eco stage balanced it against clk with one delay buffer
+where 1.0 took two. It stays within 100 ps of clk (-40 and -58 ps). 2.1.2
+lies within 50 ps of both 2.0.2 and run 14's 2.0 at both corners, so it
+replaces 2.1 in a chip balanced on 2.0.
+
+Every GDS was checked with the kit's antenna deck, counting a diode or a
+driver only from the metal that joins it and the metal and gates inside
+the SRAMs (``make antenna-gds``). The abstracts' antenna data is written
+from each layout as before (section 6.2).
+
+16.2 Figures
+------------
+
+The figures of the four layouts are below, from run 19. Power rests on
+simulations without cell delays and is an estimate.
+
+====================================  ===============  ===============  ===============  ===============
+Figure                                1.0.1            1.1.4            2.0.2            2.1.2
+====================================  ===============  ===============  ===============  ===============
+setup WNS, func, slow                 +0.096 ns        +0.097 ns        +0.200 ns        +0.062 ns
+hold WNS, func and shift, slow        +0.071 ns        +0.072 ns        +0.035 ns        +0.078 ns
+hold WNS, func and shift, fast        +0.017 ns        +0.017 ns        +0.023 ns        +0.026 ns
+setup WNS, shift, slow                +4.073 ns        +3.023 ns        +2.719 ns        +2.999 ns
+static IR drop, VDD / VSS             0.088% / 0.083%  0.088% / 0.082%  0.180% / 0.118%  0.121% / 0.112%
+cells                                 39,158           39,226           50,339           48,316
+power, workload, typical              50.426 mW        50.482 mW        67.060 mW        48.156 mW
+power, shift, typical                 22.239 mW        22.263 mW        27.367 mW        21.976 mW
+models against block, optimistic /    3.1 / 1.9 ps     3.1 / 1.9 ps     3.4 / 4.7 ps     3.0 / 3.1 ps
+pessimistic, worst port
+====================================  ===============  ===============  ===============  ===============
+
+17 Repository
 =============
 
 The block's repository holds the parts below. ``make`` builds every
@@ -1130,9 +1196,9 @@ tests/                generated cases, the reset four-state and scan shift
 constraints/          SDC of the modes func and shift
 flow/                 Tcl flow: synthesis, floorplan, grid, placement, routing,
                       views and their timing and power models
-scripts/              floorplan, accumulator-loop, reset, scan, insertion and
-                      gate-enable checks, power split and enable duty,
-                      read-back of the views, pictures
+scripts/              floorplan, accumulator-loop, reset, scan, insertion,
+                      gate-enable and GDS antenna checks, power split and
+                      enable duty, read-back of the views, pictures
 signoff/              sign-off configurations, locked limits, pending list
 runs/                 run table and run records
 ====================  ===========================================================

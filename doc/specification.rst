@@ -600,6 +600,9 @@ Check                            Content
                                  clk and of aclk within 50 ps of the reference
                                  build's at both corners
 ``make power-sources``           the IR-drop feed points match the grid
+``make antenna-gds``             the kit's antenna deck on the final GDS, with a
+                                 diode or driver counted only from the metal that
+                                 joins it (section 15.4)
 ``make read-views``              the hand-off views read back as the chip reads them
 ===============================  =====================================================
 
@@ -1630,3 +1633,136 @@ cells                                   38,059           49,206           47,150
 clk insertion, slow / fast              2.067 / 0.913    2.265 / 1.011    2.217 / 0.999
 aclk insertion, slow / fast             2.116 / 0.890    2.260 / 0.968    2.226 / 0.968
 ======================================  ===============  ===============  ===============
+
+15 Releases 1.0.1, 1.1.4, 2.0.2 and 2.1.2: Diodes at the SRAM Edges
+=====================================================================
+
+15.1 Fault
+----------
+
+The kit's antenna rule sums a net's metal over the layers up to each
+layer and divides it by the gate area that this metal reaches, and a
+diode or a driver protects the gates only from the layer whose metal
+joins them. Counted so, with the metal and gates inside the SRAMs, the
+GDS of 1.0 and 1.1.3 had cumulative ratios of 239.8 and 218.5 on Metal3
+at two gates inside u_sram_tap and 209.3 and 201.5 inside u_sram_c0a and
+u_sram_c1a, and that of 2.1.1 had 237.5 on Metal4 inside u_sram_llr,
+against 200 (run 19). The sign-off command's antenna check
+runs check_antennas, which sees an SRAM only through its abstract, and
+the kit's own antenna deck counts a driver that only a higher metal
+joins, so neither showed them.
+
+15.2 Mend
+---------
+
+Before global routing, the route stage places one antenna diode
+(sg13g2_antennanp) beside each SRAM input that logic drives and one
+beside each gate input that an SRAM output drives. Tied inputs (A_DLY
+and the BIST pins) get none, because their tie cell's drain sits beside
+the pin and protects the net as a diode does. Only the diodes are
+legalized, with every other cell locked, so the placement and clock
+trees stay those of the build before. An SRAM pin's diode lands in the
+nearest free site outside the 40 um halo. Each layout takes 1,112 such
+diodes, and the antenna repair after routing adds its own as before, so
+the diodes add about 1,200 cells to each layout's count.
+
+Nothing else changes in the RTL, constraints or flow, so ports, outline,
+pins, registers and VERSION stay. Each layout is a new route and takes
+its own views.
+
+- Release 1.0.1 is the 1.0 flow with the diodes.
+- Release 1.1.4 is the ECO of section 11.2, with the mend of section 14,
+  on the routed 1.0.1 block.
+- Releases 2.0.2 and 2.1.2 are the flows of 2.0.1 and 2.1.1 with the
+  diodes.
+
+The eco rounds of release 2.1 find a clock's root chain from its port.
+An antenna diode that the repair put on the aclk port net of the trial
+had counted as a second load, so the chain was not found. The chain now
+passes over diodes.
+
+15.3 Insertion of Release 2.1.2
+-------------------------------
+
+Release 2.1.2 must lie within 50 ps of release 2.0.2, which make signoff
+compares, and of run 14's 2.0, on which the chip was balanced. For clk
+at slow these leave a window of 24 ps. The eco rounds therefore aim at
+the mean of run 14's and 2.0.2's figures. Each corner's window is the
+distance from that mean to the nearer end of the 50 ps that both allow,
+12 and 31 ps for clk and 32 and 48 ps for aclk at slow and fast. A slow
+round changes a clock's root chain when the clock lies less than 8 ps
+inside its window at either corner. It takes the changes that leave the
+larger miss beyond the windows smallest, if they bring the clock 5 ps or
+more further in. The means in ns are below.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock      2.0 slow    2.0.2 slow  2.1.2 slow  2.0 fast    2.0.2 fast  2.1.2 fast
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+clk        2.196       2.272       2.236       0.973       1.011       1.009
+aclk       2.215       2.251       2.213       0.960       0.964       0.959
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Against 2.0.2, 2.1.2 lies -36 and -2 ps on clk and -38 and -5 ps on
+aclk at slow and fast, and against run 14's 2.0 +40, +36, -2 and -1 ps
+(run 19).
+
+15.4 Antenna Check
+------------------
+
+``make antenna-gds`` runs the kit's antenna deck on a layout's final
+GDS, with the SRAMs' own layout, in a copy made at run time. In the copy
+a diode or a driver lowers a gate's ratio only on the layers whose metal
+already joins it to the gate. The check lists every marker with its
+cumulative ratio and fails on any marker except one of metal up to 220,
+which the sign-off command's closing notes for this kit let stand. It
+runs on all four layouts in make signoff, and ``make
+antenna-gds-broken`` shows it failing on one inverter whose input takes
+400 um of Metal2. The command's own antenna check stays as it is, and
+the pending list holds a 'tool:' row that names this check as its stand-in.
+
+15.5 Results
+------------
+
+Run 19, a clean make signoff of commit 0acaa0c, built 1.0.1, 1.1.4,
+2.0.2 and 2.1.2 and gave SIGNOFF PASS for each, the strict antenna check
+passed on each, and the sign-off command's release run passed on each.
+The layouts are byte-equal to those of the trial that preceded the run
+(final netlist and DEF). The worst ratio that the strict check found on
+each layout before and after the mend is below. The layouts before were
+rebuilt from commit 278b368 and came out with run 14's and run 18's
+figures.
+
+===============  ===========================================  ==================================
+Layout           Before                                       After
+===============  ===========================================  ==================================
+1.0 and 1.1      239.8 on Metal3 inside u_sram_tap (fails),   no marker
+                 three gates standing (1.0, 1.1.3)
+2.0              not measured (2.0.1)                         205.4 on Metal3, three gates
+                                                              standing (2.0.2)
+2.1              237.5 on Metal4 inside u_sram_llr (fails),   no marker
+                 four gates standing (2.1.1)
+===============  ===========================================  ==================================
+
+The sign-off figures of the four layouts are below.
+
+======================================  ===============  ===============  ===============  ===============
+Figure                                  1.0.1            1.1.4            2.0.2            2.1.2
+======================================  ===============  ===============  ===============  ===============
+setup, func, slow                       +0.096 ns        +0.097 ns        +0.200 ns        +0.062 ns
+hold, slow / fast                       +0.071 / +0.017  +0.072 / +0.017  +0.035 / +0.023  +0.078 / +0.026
+setup, shift, slow                      +4.073 ns        +3.023 ns        +2.719 ns        +2.999 ns
+workload power, typical                 50.426 mW        50.482 mW        67.060 mW        48.156 mW
+cells                                   39,158           39,226           50,339           48,316
+clk insertion, slow / fast              2.053 / 0.910    2.055 / 0.911    2.272 / 1.011    2.236 / 1.009
+aclk insertion, slow / fast             2.013 / 0.852    2.014 / 0.853    2.251 / 0.964    2.213 / 0.959
+======================================  ===============  ===============  ===============  ===============
+
+1.0.1's aclk insertion is 102 ps earlier than 1.0's at slow. The eco
+stage adds one aclk delay buffer for each 0.13 ns that aclk leads clk,
+and it took one for a lead of 156 ps where 1.0 took two for 202 ps. The
+ECO of 1.1.4 keeps 1.0.1's trees. The ECO's goals hold with 67 cells
+added, none moved and 208 nets rerouted.
+
+The RTL is that of the releases before, and the mutant survivors are
+those of sections 10 and 14.4, except that the draws of 1.1.4 and 2.0.2
+no longer take lane 1's saturation compare bit.

@@ -73,6 +73,12 @@ Run   Source               Stage         WNS (ns)   TNS (ns)    Hold (ns)  Overf
 18    ca301da, 2.1.1       route         -0.453     -4.482      +0.017     --        --     --            --
 18    ca301da, 2.1.1       eco           +0.133     0.000       +0.032     --        0      --            --
 18    ca301da, 2.1.1       sign-off      +0.133     0.000       +0.032     0         0      47,150        0.740
+19    278b368, 1.0         eco           +0.159     0.000       +0.032     --        0      --            --
+19    0acaa0c, 1.0.1       sign-off      +0.096     0.000       +0.017     0         0      39,158        0.625
+19    0acaa0c, 1.1.4 ECO   sign-off      +0.097     0.000       +0.017     0         0      39,226        0.626
+19    0acaa0c, 2.0.2       sign-off      +0.200     0.000       +0.023     0         0      50,339        0.795
+19    0acaa0c, 2.1.2       eco           +0.062     0.000       +0.026     --        0      --            --
+19    0acaa0c, 2.1.2       sign-off      +0.062     0.000       +0.026     0         0      48,316        0.747
 ====  ===================  ============  =========  ==========  =========  ========  =====  ============  ======
 
 The route and eco rows of runs 07 to 09 are the eco stage's own
@@ -116,3 +122,9 @@ Run 18 mended three faults of event crossing and reset in 1.1, 2.0 and
 signoff RECORD=1`` of commit ca301da, whose layouts are byte-equal to the
 trial that preceded it, and 1.0's figures equal run 14's. The 2.1.1 route
 row is the eco stage's first report.
+
+Run 19 put an antenna diode at every SRAM edge (releases 1.0.1, 1.1.4,
+2.0.2 and 2.1.2). Its first row is the eco stage of a rebuild of commit
+278b368, on whose GDS the strict antenna check failed. The other rows
+are a clean ``make signoff RECORD=1`` of commit 0acaa0c, whose layouts
+are byte-equal to the trial that preceded it.
